@@ -1,4 +1,4 @@
-include = "signoff/fme.limits.toml"
+include = ["signoff/fme.limits.toml", "signoff/fme.power.toml"]
 design = "design.json"
 patience = 3
 
