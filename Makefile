@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 LANES ?= 3
 NUM_CORES ?= 4
+ROUTE_CORES ?= 12
+PYTHON_EXE ?= python3
 TIMING_DRIVEN ?= 1
 
 ifeq ($(LANES),3)
@@ -15,14 +17,14 @@ endif
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/common.tcl
 
-export LANES NUM_CORES TIMING_DRIVEN BUILD_DIR RTL_FILES
+export LANES NUM_CORES ROUTE_CORES TIMING_DRIVEN BUILD_DIR RTL_FILES
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan pdn place check flow-ci ci clean FORCE
+.PHONY: synth floorplan pdn place cts route final gds signoff check flow-ci ci clean FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so
@@ -40,6 +42,10 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,route,flow/route.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,final,flow/final.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,gds,flow/gds.py))
 
 ci:
 	scripts/ci.sh
@@ -48,6 +54,10 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/routed.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 flow-ci: place check
 
@@ -70,6 +80,25 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(INPUTS)/pdn.sha
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/pdn.odb $(INPUTS)/place.sha
 	$(OPENROAD) -exit flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(INPUTS)/cts.sha
+	$(OPENROAD) -exit flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(INPUTS)/route.sha
+	$(OPENROAD) -exit flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed.odb $(INPUTS)/final.sha
+	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(INPUTS)/gds.sha
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ fme 2>&1 | tee $(LOGS)/gds.log
+
+# SIGN-OFF
+# The whole sign-off run, then the project's own checks on the routed
+# design. Each runs even when an earlier one fails, and the target fails
+# if any did.
+signoff: $(BUILD_DIR)/final.gds
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -485,3 +485,74 @@ Pipeline
 
 Each lane has its own copy of the steer register, and synthesis keeps the
 copies apart.
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The core is sized from the scan netlist, whose flops are already scan flops,
+at 53% utilization and 1.6 to 1. With 1,307,143 um2 of cells and
+1,219,145 um2 of macros this gives a core of 2761.4 by 1727.5 um. The die
+adds 4.8 um on the west and east sides and 3.78 um on the south and north.
+
+Macros
+~~~~~~
+
+The macros block Metal1 to Metal4 and have all their pins on one long edge,
+so only Metal5 crosses them and every signal leaves a macro through the
+channel at its pin edge. The I and H planes form the west column, flush with
+the west core edge, and the V and D planes the east column, flush with the
+east edge. In each column, from the top down, the macros of one column group
+come in pairs that face a 100 um channel, pins down above it and pins up
+below it, and the pairs abut back to back. The macroblock buffers sit at the
+feet of the columns, pins down towards the south band.
+
+Every window channel carries the read data of its two macros (128 signals),
+their write data (128) and the address and enables (10), 266 signals in
+all. The channel has 238 tracks on each of Metal3 and Metal5, 333 of them
+left after the router's 30% reserve, so the channel is not the limit as long
+as no other logic sits in it.
+
+Each window macro has, in front of its pin edge, a 10 um strip kept free of
+placement (for the hold buffers of its inputs and for later changes), then
+two rows of fixed read registers in pin order and two rows of fixed write
+data registers. The rest of each channel is a soft placement blockage. An
+earlier placement filled the channels with aligner logic, which drew read
+data vertically across the macros, where no vertical track exists, and
+global routing overflowed there.
+
+The spine between the columns holds the aligners, the lanes, the steer
+registers and the compare. The south band holds the reference input, the
+interpolator, the scheduler and the APB block. The west ports lie in the
+lower part of the west edge and the result port in the lower part of the
+east edge. ``clk``, ``rst_n``, APB and scan pins are on the south edge.
+
+Clock tree
+~~~~~~~~~~
+
+The kit limits every net to a fanout of eight, clock nets too, so the leaf
+clusters hold at most eight sinks. The register tree is built first, with
+the macro clock pins taken off the root net. Each column then gets a trunk
+buffer and a leaf buffer in front of every macro's clock pin, and the trunk
+is fed from the root-tree buffer whose arrival brings the macro clock pins
+0.5 ns ahead of the registers' mean arrival.
+
+At the slow corner the read path from ``A_DOUT`` has
+7.14 - 0.21 - 1.05 x 5.22 = 1.45 ns for the read register's setup and the
+wire when the macro and the register are clocked together, about 1.1 ns
+after the scan flop's setup. The 0.5 ns lead adds to this, and it lowers
+the input hold that the write data and address registers must meet at the
+macros from about 1.1 ns to about 0.6 ns.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails run along the rows. TopMetal1 straps of 2.2 um, VDD and VSS
+alternating 37.8 um apart, connect to the rails and are the block's supply
+pins. Over each macro, 1 um Metal5 straps run along its whole length and
+join its Metal4 supply bars: VDD within the 38.8 um band at the pin edge,
+and VDD (joined to ``VDDARRAY!``) and VSS above it. TopMetal1 straps join the
+Metal5 straps where they cross. TopMetal2 is left to the chip. Signals and
+clocks route on Metal2 to Metal5, clocks on Metal3 to Metal5 only.

@@ -207,7 +207,9 @@ foreach inst [$block getInsts] {
 # READ REGISTERS
 # The macro read takes most of the cycle, so each window macro output is
 # registered right in front of its pin, in the first two rows clear of the
-# whitespace, and those flops are fixed.
+# whitespace, and those flops are fixed. The write data registers are left
+# to the placer: fixed at the pins, they pulled the interpolator's row
+# select across the die inside one cycle.
 set row_orient {}
 foreach row [$block getRows] {
   dict set row_orient [[$row getBBox] yMin] [$row getOrient]
@@ -216,39 +218,60 @@ set core [$block getCoreArea]
 set site [expr {round($site_width * $dbu)}]
 set row_step [expr {round($row_height * $dbu)}]
 set clear [expr {round(($whitespace + 1.0) * $dbu)}]
-set read_registers 0
-foreach macro [concat {*}[lmap plane [dict values $window_macros] {dict values $plane}]] {
-  set bbox [$macro getBBox]
-  if {[$macro getOrient] eq "R0"} {
-    set first [expr {[$core yMin] + ([$bbox yMin] - $clear - [$core yMin]) / $row_step * $row_step - $row_step}]
-    set register_rows [list $first [expr {$first - $row_step}]]
-  } else {
-    set first [expr {[$core yMin] + ([$bbox yMax] + $clear - [$core yMin] + $row_step - 1) / $row_step * $row_step}]
-    set register_rows [list $first [expr {$first + $row_step}]]
-  }
 
+# Rows in front of a macro's pin edge, counted outwards from the whitespace.
+proc pin_rows {macro first count} {
+  global core row_step clear
+  set bbox [$macro getBBox]
+  set rows {}
+  if {[$macro getOrient] eq "R0"} {
+    set nearest [expr {[$core yMin] + ([$bbox yMin] - $clear - [$core yMin]) / $row_step * $row_step - $row_step}]
+    for {set row $first} {$row < $first + $count} {incr row} {
+      lappend rows [expr {$nearest - $row * $row_step}]
+    }
+  } else {
+    set nearest [expr {[$core yMin] + ([$bbox yMax] + $clear - [$core yMin] + $row_step - 1) / $row_step * $row_step}]
+    for {set row $first} {$row < $first + $count} {incr row} {
+      lappend rows [expr {$nearest + $row * $row_step}]
+    }
+  }
+  return $rows
+}
+
+# The register on the other end of each pin that matches the pattern,
+# where the pin's net holds exactly one flop.
+proc pin_flops {macro pattern} {
   set flops {}
   foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {![string match $pattern [[$iterm getMTerm] getName]] || $net eq "NULL"} {
       continue
     }
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [$load getInst]
+    set found {}
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $macro && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend found $inst
       }
     }
-    if {[llength $loads] == 1 && [string match sg13g2_sdf* [[[lindex $loads 0] getMaster] getName]]} {
-      lappend flops [list [[$iterm getBBox] xMin] [lindex $loads 0]]
+    if {[llength $found] == 1} {
+      lappend flops [list [[$iterm getBBox] xMin] [lindex $found 0]]
     }
   }
+  return $flops
+}
 
-  # Flops alternate between the two rows in pin order. Each row is packed
-  # from the left towards the pins, then pushed back inside the core edge.
+# Flops alternate between two rows in pin order. Each row is packed from
+# the left towards the pins, then pushed back inside the core edge. Four
+# sites stay free beside every flop, for the placement padding and for a
+# larger drive that the repair may give it.
+proc place_in_rows {flops register_rows} {
+  global core site row_orient
   set flops [lsort -integer -index 0 $flops]
+  set placed_count 0
   foreach row {0 1} {
     set placed {}
-    set next_free [$core xMin]
+    set next_free [expr {[$core xMin] + 4 * $site}]
     foreach entry [lmap {even odd} $flops {expr {$row ? $odd : $even}}] {
       if {$entry eq ""} {
         continue
@@ -258,23 +281,61 @@ foreach macro [concat {*}[lmap plane [dict values $window_macros] {dict values $
       set x [expr {max($pin_x - $width / 2, $next_free)}]
       set x [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
       lappend placed [list $x $flop]
-      set next_free [expr {$x + $width}]
+      set next_free [expr {$x + $width + 4 * $site}]
     }
     set limit [$core xMax]
     foreach entry [lreverse $placed] {
       lassign $entry x flop
       set width [[$flop getMaster] getWidth]
-      set x [expr {min($x, [$core xMin] + ($limit - $width - [$core xMin]) / $site * $site)}]
+      set x [expr {min($x, [$core xMin] + ($limit - $width - 4 * $site - [$core xMin]) / $site * $site)}]
       set y [lindex $register_rows $row]
       $flop setOrient [dict get $row_orient $y]
       $flop setLocation $x $y
       $flop setPlacementStatus FIRM
       set limit $x
-      incr read_registers
+      incr placed_count
     }
   }
+  return $placed_count
+}
+
+set read_registers 0
+set window_insts [concat {*}[lmap plane [dict values $window_macros] {dict values $plane}]]
+foreach macro $window_insts {
+  incr read_registers [place_in_rows [pin_flops $macro A_DOUT*] [pin_rows $macro 0 2]]
 }
 puts "read registers fixed: $read_registers"
+if {$read_registers != 768} {
+  error "expected 768 read registers at the window macros"
+}
+
+# CHANNELS
+# Between the register rows of two facing macros the channel is kept free
+# of other logic, which belongs in the spine. Logic placed there drew read
+# data across the macros, where no vertical track is left.
+set channels 0
+foreach upper $window_insts {
+  if {[$upper getOrient] ne "R0"} {
+    continue
+  }
+  foreach lower $window_insts {
+    if {[$lower getOrient] ne "MX" || [[$lower getBBox] xMin] != [[$upper getBBox] xMin] ||
+        [[$lower getBBox] yMax] >= [[$upper getBBox] yMin] ||
+        [[$upper getBBox] yMin] - [[$lower getBBox] yMax] > round(2 * $channel * $dbu)} {
+      continue
+    }
+    set top [lindex [pin_rows $upper 1 1] 0]
+    set bottom [expr {[lindex [pin_rows $lower 1 1] 0] + $row_step}]
+    set bbox [$upper getBBox]
+    create_blockage -region [list [expr {double([$bbox xMin]) / $dbu}] [expr {double($bottom) / $dbu}] \
+      [expr {double([$bbox xMax]) / $dbu}] [expr {double($top) / $dbu}]] -soft
+    incr channels
+  }
+}
+puts "channels kept free: $channels"
+if {$channels != 6} {
+  error "expected six window channels, found $channels"
+}
 
 # PINS
 proc ports {args} {

@@ -1,0 +1,248 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/placed.odb
+source $platform/setRC.tcl
+read_constraints $flow_dir/fme_func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+
+# MACRO CLOCK PINS
+# The macros get their own early branch after the register tree is built,
+# so their clock pins are taken off the root net first.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm A_CLK]
+    lappend macro_clock_pins $iterm
+    set root_net [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off [$root_net getName]: [llength $macro_clock_pins]"
+
+# REGISTER TREE
+# The kit limits every net to a fanout of eight, clock nets too, so leaf
+# clusters hold at most eight sinks.
+# Clock nets run on Metal3 to Metal5, and the tree is sized for Metal4.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -repair_clock_nets
+
+set ::clock_tree_built 1
+read_constraints $flow_dir/fme_func.sdc
+estimate_parasitics -placement
+
+# Mean arrival of the core_clk registers at the slow corner.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [$pin instance]
+    if {![string match sg13g2_sdf* [get_property [get_cells [get_full_name $inst]] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+set arrivals [register_arrivals]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "core_clk registers: %d, arrival %.3f to %.3f ns, mean %.3f ns" \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $register_mean]
+
+# MACRO BRANCH
+# Each column gets a trunk buffer at its middle, in front of the spine,
+# and a leaf buffer in front of each macro's clock pin. The trunk is fed
+# from the tree net whose arrival brings the macro pins closest to 0.5 ns
+# ahead of the registers' mean arrival.
+set macro_lead 0.5
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set trunk_nets {}
+foreach side {west east} {
+  set column {}
+  foreach iterm $macro_clock_pins {
+    set box [[$iterm getInst] getBBox]
+    set west [expr {[$box xMin] < [[$block getCoreArea] xCenter]}]
+    if {($side eq "west") == $west} {
+      lappend column $iterm
+    }
+  }
+  set trunk_net [odb::dbNet_create $block "clk_macro_$side"]
+  $trunk_net setSigType CLOCK
+  set trunk [odb::dbInst_create $block $trunk_master "clk_macro_${side}_trunk"]
+  [$trunk findITerm X] connect $trunk_net
+
+  set ys {}
+  foreach iterm $column {
+    set macro [$iterm getInst]
+    set box [$macro getBBox]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set offset [expr {round(6 * $dbu)}]
+    set leaf_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - 2 * $offset : [$box yMax] + $offset}]
+    set leaf_net [odb::dbNet_create $block "clk_macro_[llength $ys]_$side"]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block $leaf_master "clk_macro_[llength $ys]_${side}_leaf"]
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm X] connect $leaf_net
+    $iterm connect $leaf_net
+    place_near $leaf $pin_x $leaf_y
+    lappend ys $leaf_y
+  }
+  set box [[[lindex $column 0] getInst] getBBox]
+  set trunk_x [expr {$side eq "west" ? [$box xMax] + round(20 * $dbu) : [$box xMin] - round(40 * $dbu)}]
+  set ys [lsort -integer $ys]
+  place_near $trunk $trunk_x [lindex $ys [expr {[llength $ys] / 2}]]
+  dict set trunk_nets $side [list $trunk $column]
+}
+
+# The branch delay is measured with the trunks on the root net. Each trunk
+# then moves to the nearest root-tree buffer, ahead of every clock gate,
+# whose output arrives early enough for the lead and has a spare fanout.
+proc macro_arrival {column} {
+  set values {}
+  foreach iterm $column {
+    lappend values [get_property [get_pins "[[$iterm getInst] getName]/A_CLK"] arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc in_root_tree {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+set feeds {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_macro_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8 || ![in_root_tree $net]} {
+    continue
+  }
+  lappend feeds [list $inst [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]]
+}
+puts "root-tree feeds with spare fanout: [llength $feeds]"
+
+# The trunks start on the root net for a first measure of their delay.
+dict for {side entry} $trunk_nets {
+  [[lindex $entry 0] findITerm A] connect $root_net
+}
+estimate_parasitics -placement
+
+# The branch delay depends on the slew at the trunk, so the choice is made
+# again with the trunk on its new feed until it settles.
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  dict for {side entry} $trunk_nets {
+    lassign $entry trunk column
+    set input [$trunk findITerm A]
+    set trunk_input [get_property [get_pins "[$trunk getName]/A"] arrival_max_rise]
+    set branch [expr {[macro_arrival $column] - $trunk_input}]
+    set target [expr {$register_mean - $macro_lead - $branch}]
+    lassign [$trunk getLocation] trunk_x trunk_y
+    set best_net $root_net
+    set best_cost 1e18
+    foreach feed $feeds {
+      lassign $feed inst arrival
+      if {$arrival > $target + 0.05 || $arrival < $target - 0.15} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set cost [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+      if {$cost < $best_cost} {
+        set best_net [[$inst findITerm X] getNet]
+        set best_cost $cost
+      }
+    }
+    if {$best_net ne [$input getNet]} {
+      $input disconnect
+      $input connect $best_net
+      set changed 1
+    }
+    puts [format "macro trunk %s: branch %.3f ns, feed %s" $side $branch [$best_net getName]]
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# PLACEMENT OF THE BRANCH
+detailed_placement
+estimate_parasitics -placement
+dict for {side entry} $trunk_nets {
+  set arrival [macro_arrival [lindex $entry 1]]
+  puts [format "macro clock pins %s: mean arrival %.3f ns, %.3f ns ahead of the registers" \
+    $side $arrival [expr {$register_mean - $arrival}]]
+}
+
+write_db $build/tree.odb
+
+# REPAIR
+# The port budgets count from the clock arrival once the tree exists, so
+# the constraints are read again before repair. Hold is repaired at both
+# corners with a small margin ahead of the hold uncertainty.
+read_constraints $flow_dir/fme_func.sdc
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+check_constraints
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+utl::teeFileBegin $reports/cts_summary.txt
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+set worst [lrange [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] 0 19]
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_fields 0 0 0 1 1 1 0 0
+sta::set_report_path_digits 3
+sta::redirect_file_begin $reports/cts_paths.txt
+sta::report_path_ends $worst
+sta::redirect_file_end
+
+write_db $build/cts.odb

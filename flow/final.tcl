@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/routed.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $flow_dir/fme_func.sdc
+set block [ord::get_db_block]
+set reports $build/reports
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+
+# REPORTS
+utl::teeFileBegin $reports/final_summary.txt
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+set worst [lrange [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] 0 19]
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_fields 0 0 0 1 1 1 0 0
+sta::set_report_path_digits 3
+sta::redirect_file_begin $reports/final_paths.txt
+sta::report_path_ends $worst
+sta::redirect_file_end
+
+# VIEWS
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final_pg.v
+
+# PICTURES
+set plain {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -width 2400 {*}$plain $reports/routed.png

@@ -1,0 +1,40 @@
+Global route overflow in the macro columns
+==========================================
+
+The placed database of commit a5cb2a6 was routed globally again (Metal2 to
+Metal5, a flat layer adjustment of 0.3 in place of 0.65, 0.5 and 0.15, 30
+congestion iterations, 12 minutes). The overflow barely moved:
+
+.. code-block:: text
+
+   Metal2          647014        273871           42.33%             1 /  5 / 16688
+   Metal3          762213        417354           54.76%            10 /  1 / 5713
+   Metal4          647535         55938            8.64%             1 /  4 / 2607
+   Metal5          750048        129576           17.28%             7 /  1 / 917
+   Total          2806810        876739           31.24%            19 / 11 / 25925
+
+Metal4 carried under 9% of its capacity, so the average demand was not the
+cause. Summing the router's congestion report in 200 um squares put all of
+the overflow inside the two macro columns and none in the spine or the
+south band (west column left, spine blank, east column right, north up):
+
+.. code-block:: text
+
+     265   712   526   387  .  .  .  .  .    19   501   590   603   476
+     359   936   882  1184  .  .  .  .  .   239  1737   772   820   549
+     919   969  1439  1075  .  .  .  .  .   157  1664  1117   783  1156
+     377   324   492   668  .  .  .  .  .    59   493   370   247   448
+     239   110   390   483  .  .  .  .  .    27   152    42    84    84
+
+Of the 25,925, 19,048 were vertical overflow in gcells of zero vertical
+capacity, spread evenly over the whole height of each macro pair. The nets
+named there were read data (``rd_data``), the buffered nets behind them and
+write data. The placer had filled the channels with aligner logic, so read
+data of one channel was wired to aligners in the next, straight across the
+macros, where Metal2 and Metal4 are blocked and Metal5 runs only
+horizontally.
+
+Fix, in ``flow/floorplan.tcl``: the write data registers are fixed in two
+rows beside the read registers at their macro's pins, and the rest of each
+channel is a soft placement blockage, so that the aligners go to the spine
+as the plan has them. The clock tree keeps off Metal2.
