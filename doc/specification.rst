@@ -511,17 +511,18 @@ feet of the columns, pins down towards the south band.
 
 Every window channel carries the read data of its two macros (128 signals),
 their write data (128) and the address and enables (10), 266 signals in
-all. The channel has 238 tracks on each of Metal3 and Metal5, 333 of them
-left after the router's 30% reserve, so the channel is not the limit as long
-as no other logic sits in it.
+all. The channel has 238 tracks on each of Metal3 and Metal5, 405 of them
+left after the router's 15% reserve on the horizontal layers, so the
+channel is not the limit as long as no other logic sits in it.
 
 Each window macro has, in front of its pin edge, a 10 um strip kept free of
 placement (for the hold buffers of its inputs and for later changes), then
-two rows of fixed read registers in pin order and two rows of fixed write
-data registers. The rest of each channel is a soft placement blockage. An
-earlier placement filled the channels with aligner logic, which drew read
-data vertically across the macros, where no vertical track exists, and
-global routing overflowed there.
+two rows of fixed read registers in pin order. The rest of each channel is
+a soft placement blockage, so that the aligners sit in the spine and no
+read data crosses a macro, where no vertical track exists. The write data
+registers are placed freely at the channel mouths. Fixed at the pins, they
+put the long wire inside the interpolator's row select path, which then
+missed the period by 1.9 ns.
 
 The spine between the columns holds the aligners, the lanes, the steer
 registers and the compare. The south band holds the reference input, the

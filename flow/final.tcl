@@ -7,6 +7,34 @@ read_constraints $flow_dir/fme_func.sdc
 set block [ord::get_db_block]
 set reports $build/reports
 
+# NAMES
+# A net that bears an instance's name is renamed, since Verilog readers
+# reject the clash in the written netlist.
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
+
+# VIEWS
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final_pg.v
+
+# PICTURES
+set plain {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -width 2400 {*}$plain $reports/routed.png
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
@@ -30,12 +58,3 @@ sta::redirect_file_begin $reports/final_paths.txt
 sta::report_path_ends $worst
 sta::redirect_file_end
 
-# VIEWS
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final_pg.v
-
-# PICTURES
-set plain {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 2400 {*}$plain $reports/routed.png

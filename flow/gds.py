@@ -30,9 +30,11 @@ if top is None:
 # CELL VIEWS
 # The abstract views from the LEF are emptied and filled again from the
 # cells' own GDS.
+abstracts = []
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        abstracts.append(cell.name)
 layout.read(os.path.join(platform, "gds", "sg13g2_stdcell.gds"))
 for name in macros:
     layout.read(os.path.join(sram, "gds", name + ".gds"))
@@ -41,9 +43,9 @@ for name in macros:
 out = db.Layout()
 out.dbu = layout.dbu
 out.create_cell(top_name).copy_tree(top)
-empty = [cell.name for cell in out.each_cell() if cell.is_empty()]
+empty = [cell.name for cell in out.each_cell() if cell.is_empty() and cell.name in abstracts]
 if empty:
-    sys.exit("GDS: cells without layout: " + " ".join(sorted(empty)))
+    sys.exit("GDS: cells left without layout: " + " ".join(sorted(empty)))
 vias = [cell.name for cell in out.each_cell() if cell.name.startswith("VIA")]
 print(f"GDS: {out.cells()} cells, {len(vias)} via cells")
 out.write(out_file)

@@ -10,51 +10,39 @@ set reports $build/reports
 # TopMetal1 and TopMetal2 carry supplies only. Clock nets stay off Metal2,
 # which the cell pins crowd.
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.3
-}
+# The horizontal layers keep a smaller reserve, since the read data of each
+# channel leaves through its mouth on Metal3 and Metal5 alone, and that is
+# where the router left its last overflow with 0.3 on every layer.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.3
+set_global_routing_layer_adjustment Metal5 0.15
 
-# The window channels hold read registers at their edges and nothing else,
-# so their horizontal layers need little room for pin access and keep a
-# smaller reserve. Each carries about 270 signals of its two macros.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set columns {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
-    set box [$inst getBBox]
-    dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMax] [$inst getOrient]]
-  }
-}
-set channels 0
-dict for {x stack} $columns {
-  set stack [lsort -integer -index 0 $stack]
-  for {set k 0} {$k < [llength $stack] - 1} {incr k} {
-    lassign [lindex $stack $k] lower_y0 lower_y1 x1 lower_orient
-    lassign [lindex $stack [expr {$k + 1}]] upper_y0 upper_y1 x1 upper_orient
-    if {$lower_orient ne "MX" || $upper_orient ne "R0"} {
-      continue
-    }
-    set region [list [expr {double($x) / $dbu}] [expr {double($lower_y1) / $dbu}] \
-      [expr {double($x1) / $dbu}] [expr {double($upper_y0) / $dbu}]]
-    set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.1
-    set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.1
-    incr channels
-  }
-}
-if {$channels != 6} {
-  error "expected six window channels, found $channels"
-}
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+# A remaining overflow is let through, reported, and judged by the detailed
+# router's violation count.
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose -allow_congestion
 
+proc report_slack {file} {
+  utl::teeFileBegin $file
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  utl::teeFileEnd
+}
 estimate_parasitics -global_routing
-utl::teeFileBegin $reports/grt_summary.txt
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-utl::teeFileEnd
-write_db $build/grt.odb
+report_slack $reports/grt_summary.txt
+
+# HOLD REPAIR
+# Hold is repaired again with the routed wire estimates, which are longer
+# than the placement's. Setup reads pessimistic here and waits for the
+# extracted database.
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_incremental.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_slack $reports/grt_repaired.txt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -65,12 +53,11 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_supplies
+write_db $build/grt.odb
 
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_CORES)
 detailed_route \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer Metal5 \
   -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

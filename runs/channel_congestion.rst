@@ -38,3 +38,29 @@ Fix, in ``flow/floorplan.tcl``: the write data registers are fixed in two
 rows beside the read registers at their macro's pins, and the rest of each
 channel is a soft placement blockage, so that the aligners go to the spine
 as the plan has them. The clock tree keeps off Metal2.
+
+After the fix
+-------------
+
+With the channels kept free (commit 75c6b95) the west channel mouths carry
+175 to 204 nets, against 336 to 392 in a trial that also fixed the write
+data registers at their pins. That trial's global route did not converge in
+50 iterations and was stopped. It was dropped for that reason and because
+it missed timing by 1.90 ns at placement.
+
+On the clock tree database of commit 75c6b95 a 15-iteration global route at
+a flat adjustment of 0.3 left 495 overflows, all at the mouths of the
+channels into the spine and at the east column's inner edge:
+
+.. code-block:: text
+
+   Metal2          647014        245660           37.97%             1 /  1 / 171
+   Metal3          762213        429712           56.38%             3 /  0 / 153
+   Metal4          647535         71847           11.10%             0 /  1 / 35
+   Metal5          750048        140923           18.79%             2 /  0 / 136
+   Total          2806810        888142           31.64%             6 /  2 / 495
+
+The nets there are read data and the buffers behind it. A 50-iteration run
+with the same settings had not converged either. Metal3 and Metal5 are the
+only horizontal layers through a mouth, and Metal5 was only 19% used, so
+their reserve is lowered to 0.15.

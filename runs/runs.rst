@@ -40,3 +40,39 @@ Runs
      - not run
      - 1,307,143 (scan netlist)
      - first_placement.rst
+   * - placement, write data registers fixed at the pins (not kept)
+     - placement
+     - -1.898
+     - -31.350
+     - not run
+     - not converged after 50 iterations
+     - not run
+     - 1,307,143 (scan netlist)
+     - channel_congestion.rst
+   * - placement, channels kept free, 75c6b95
+     - placement
+     - -0.349
+     - -7.183
+     - not run
+     -
+     - not run
+     - 1,307,143 (scan netlist)
+     - channel_congestion.rst
+   * - clock tree and repair, 75c6b95
+     - clock tree
+     - +0.051
+     - 0
+     - +0.021 (225 hold buffers)
+     - 495 (15 iterations at 0.3)
+     - not run
+     - 1,561,594 (after repair)
+     - clock_tree.rst
+   * - first route, COMMIT
+     - GDS, whole sign-off
+     - -0.957
+     - -38.56
+     - -0.187 (slow), -0.133 (fast)
+     - 0
+     - 0 (router); DRCCOUNT
+     - 1,563,978 (no fill)
+     - first_route.rst, first_signoff.rst

@@ -26,3 +26,52 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; functional mode holds both test inputs low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "the widest register (LAMBDA) has 12 bits, so read data bits 31:12 are always zero on the 32-bit APB bus"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[110]", "res_data[111]"]
+reason = "the 16x16 cost field is 20 bits wide but its largest value, 144,381, needs 18 (specification, Cost)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 12 bits, so write data bits 31:12 are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_cfg.acknowledge"]
+reason = "four-phase handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_alive_sync.stage1", "u_apb.u_alive_sync.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset, released through the core synchronizer and set asynchronously into the APB side's core reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg.core_alive"]
+reason = "core alive flag, changes only at a core reset and is read through the APB side's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_write_data", "u_apb.held_write", "u_apb.held_address"]
+reason = "held access registers, stable from before the request until the acknowledge; the core loads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.core_read_data"]
+reason = "core read data, held from the access until the APB side sees the synchronized acknowledge"
