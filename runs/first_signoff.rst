@@ -3,7 +3,7 @@ First whole sign-off run
 
 ``signoff run signoff/fme.toml`` (signoff 1.6d, ten jobs) on the routed
 database and GDS built by ``make route``, ``flow/final.tcl`` and
-``flow/gds.py`` of commit COMMIT, with the configuration before the
+``flow/gds.py`` of commit 08051e1, with the configuration before the
 structure and crossing entries were added. Verdict lines:
 
 .. code-block:: text
@@ -18,7 +18,9 @@ structure and crossing entries were added. Verdict lines:
    FAIL  slack        32 of 39 items passed
    FAIL  clocks       14 of 16 items passed
    FAIL  rtl          4 of 6 items passed
-   DRCRESULT
+   FAIL  drc          3 of 4 items passed
+   ERROR record       runs/signoff.csv has no row for fme: run once with --record
+   SIGNOFF FAIL fme (not signed off): 21 passed; failed: rtl, structure, crossings, antenna, drc, slack, clocks, electrical, record
 
 Lines of the failing checks:
 
@@ -63,6 +65,15 @@ Diagnosis
   unread inputs and crossing schemes to be listed. With the entries now in
   ``signoff/fme.toml``, ``signoff run --only structure,crossings`` passes
   both (7 of 7 and 8 of 8).
+
+- DRC has 4 markers of NW.b1 (1.8 um between n-wells of different nets):
+  the standard-cell rows stop 1.0 um from a macro's pin edge, and the fill
+  cells of the nearest row come within 1.8 um of the n-well that each
+  window macro has at the middle of that edge. The rows need a halo of at
+  least 1.8 um there. Markers inside the kit's macros, such as Metal2
+  spacing where two macros abut back to back, are not counted.
+- ``record`` needs ``runs/signoff.csv``, written with ``--record`` once a
+  whole run passes.
 
 Static IR drop, with feeds only at the chip's TopMetal2 crossings: 1.84 mV
 (0.15%) on VDD and 2.01 mV (0.17%) on VSS.

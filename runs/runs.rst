@@ -67,12 +67,12 @@ Runs
      - not run
      - 1,561,594 (after repair)
      - clock_tree.rst
-   * - first route, COMMIT
+   * - first route, 08051e1
      - GDS, whole sign-off
      - -0.957
      - -38.56
      - -0.187 (slow), -0.133 (fast)
      - 0
-     - 0 (router); DRCCOUNT
+     - 0 (router); 4 (KLayout, NW.b1)
      - 1,563,978 (no fill)
      - first_route.rst, first_signoff.rst

@@ -17,7 +17,7 @@ below. RTL freeze is declared (see the end of this file).
 
 ## Targets
 
-Figures from the sign-off run on commit COMMIT unless another run is named.
+Figures from the sign-off run on commit 08051e1 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Figures from the sign-off run on commit COMMIT unless another run is named.
 | hold, every corner, both modes | no negative slack | -0.187 ns at slow, -0.155 typical, -0.133 fast (21, 57, 150 endpoints) | `signoff` slack |
 | max transition on core nets | 1.2 ns | 152 pins over at slow, worst 2.91 ns | `signoff` electrical |
 | static IR drop per rail | 3% | 0.15% VDD, 0.17% VSS, fed at the chip strap crossings of the integration notes | `signoff` ir |
-| DRC, LVS | clean, no waiver | DRCLVS | `signoff` drc, lvs |
+| DRC, LVS | clean, no waiver | LVS clean; DRC 4 markers (NW.b1) in the design, none counted inside the kit's macros | `signoff` drc, lvs |
 | hold buffers | under 10% of cell area | 0.39% (371 cells, 6,058 um2) | `scripts/hold_buffers.tcl` |
 | macro clock lead on the registers | about 0.5 ns | 0.483 ns at slow, register skew 0.272 ns | `scripts/clock_tree.tcl` |
 | automotive ECO estimate | at most 4% of instances | not trusted yet (see open items) | `scripts/eco_estimate.tcl` |
@@ -67,6 +67,9 @@ Open, each with its figure in `signoff/pending`:
 - 111 antenna violations on long Metal3 routes, made after the antenna
   repair at global route.
 - one clock pin at 237.6 ps of slew at typical, against 150 ps.
+- 4 DRC markers (NW.b1) where the cell rows stop 1.0 um short of a macro's
+  pin edge; the rows need at least 1.8 um there.
+- `runs/signoff.csv` for the `record` check, written once a run passes.
 - signoff's `rtl` check leaves 12 outputs and 3,612 registers unmatched
   between RTL and netlist; the bench passes on both netlists.
 - `scripts/eco_estimate.tcl` reads no net over 0.7 ns where signoff finds
