@@ -24,7 +24,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan pdn place cts route final gds signoff check flow-ci ci clean FORCE
+.PHONY: synth floorplan pdn place cts route repair final gds views signoff check flow-ci ci clean FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so
@@ -44,8 +44,11 @@ $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/fme_func.sdc $(COMMON)))
-$(eval $(call stamp,final,flow/final.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
+$(eval $(call stamp,repair,flow/repair.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,final,flow/final.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,gds,flow/gds.py))
+$(eval $(call stamp,views,flow/views.tcl flow/fme_func.sdc))
 
 ci:
 	scripts/ci.sh
@@ -56,6 +59,7 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/routed.odb
+repair: $(BUILD_DIR)/repaired.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -87,11 +91,31 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(INPUTS)/cts.sha
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(INPUTS)/route.sha
 	$(OPENROAD) -exit flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed.odb $(INPUTS)/final.sha
+$(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb $(INPUTS)/extract.sha
+	$(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
+
+$(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(INPUTS)/repair.sha
+	$(OPENROAD) -exit flow/repair.tcl 2>&1 | tee $(LOGS)/repair.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/repaired.odb $(INPUTS)/final.sha
 	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(INPUTS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ fme 2>&1 | tee $(LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# Liberty for each corner and the abstract LEF, then the netlists,
+# parasitics, constraints and GDS beside them.
+VIEW_CORNERS := slow typ fast
+VIEWS := $(BUILD_DIR)/views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fme_$(corner).lib)
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final_pg.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEWS)/
+	cp flow/fme_func.sdc flow/fme_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+$(VIEWS)/fme_%.lib: $(BUILD_DIR)/final.gds $(INPUTS)/views.sha
+	VIEW_CORNER=$* $(OPENROAD) -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the routed

@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 it, and each fault below comes with the case that shows it. The plan was
 fixed before the RTL was written. A second reading of the plan found the
 cases S1 to S3, which were settled in the specification and the interface
-specification. Bench runs are named by their ``+test`` argument.
+specification. Row L1 came from the first whole sign-off run of the layout,
+and changed the floorplan. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,13 @@ specification. Bench runs are named by their ``+test`` argument.
      - The APB-side flag is set asynchronously by ``rst_n``, and the core
        ignores a request until it has seen it low after its reset.
      - ``core_reset_short``
+   * - L1
+     - An aligner gate placed in a channel or below a macro column lies
+       330 um from its read register on the bounding box that the placer
+       judges, but its route leaves by the channel mouth and comes back,
+       1.7 mm in all (2.5 ns of slew, setup -0.96 ns at slow).
+     - serious
+     - Each read register drives a buffer fixed at the spine end of its
+       channel (768 in all), and the aligners are driven from there.
+     - ``signoff`` slack and electrical; the mouth buffers in
+       ``scripts/check_floorplan.tcl``

@@ -519,7 +519,16 @@ Each window macro has, in front of its pin edge, a 10 um strip kept free of
 placement (for the hold buffers of its inputs and for later changes), then
 two rows of fixed read registers in pin order. The rest of each channel is
 a soft placement blockage, so that the aligners sit in the spine and no
-read data crosses a macro, where no vertical track exists. The write data
+read data crosses a macro, where no vertical track exists.
+
+Each read register drives one buffer, fixed at the spine end of its
+channel, and the aligners are driven from these 768 buffers. The placer
+judges a net by its bounding box, which does not see the macros. Driven
+from the registers directly, some aligner gates were placed in a channel
+or below a column, within 330 um of their register on the box, while the
+route had to leave by the mouth and come back, 1.7 mm in all (slew 2.5 ns).
+With the buffer at the mouth, the bounding box of every read data net in
+the spine matches its route. The write data
 registers are placed freely at the channel mouths. Fixed at the pins, they
 put the long wire inside the interpolator's row select path, which then
 missed the period by 1.9 ns.

@@ -4,6 +4,10 @@ read_db $build/placed.odb
 source $platform/setRC.tcl
 read_constraints $flow_dir/fme_func.sdc
 set block [ord::get_db_block]
+
+# Sign-off applies 5% on-chip variation, and so does every repair from here.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 
@@ -36,6 +40,83 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 \
   -repair_clock_nets
+
+# FAR SINKS
+# The tree builder hangs a few registers straight on a branch net, up to
+# 800 um from its driver, and one such read register broke the clock slew
+# limit. Each register more than 150 um from its driver moves to the
+# nearest buffered net of its own tree that has a spare fanout.
+proc tree_root {net} {
+  global roots
+  if {[dict exists $roots $net]} {
+    return [dict get $roots $net]
+  }
+  set root $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set root [tree_root [[[$iterm getInst] findITerm A] getNet]]
+    }
+  }
+  dict set roots $net $root
+  return $root
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set roots {}
+set branch_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend branch_nets [list $net [tree_root $net] {*}[$inst getLocation]]
+  }
+}
+set far_limit [expr {round(150 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+    continue
+  }
+  set root [tree_root $net]
+  set best "NULL"
+  set best_distance $far_limit
+  foreach entry $branch_nets {
+    lassign $entry candidate candidate_root candidate_x candidate_y
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$candidate_root eq $root && $candidate ne $net && $distance < $best_distance &&
+        [llength [$candidate getITerms]] < 9} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL"} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+  }
+}
+puts "registers moved from far branch nets: $moved"
 
 set ::clock_tree_built 1
 read_constraints $flow_dir/fme_func.sdc
@@ -214,7 +295,12 @@ write_db $build/tree.odb
 # corners with a small margin ahead of the hold uncertainty.
 read_constraints $flow_dir/fme_func.sdc
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+# The buffers at the channel mouths must stay, or the aligner gates drift
+# back beside the columns at the next legalization.
+set_dont_touch [get_cells read_mouth_*]
+# Transitions are held to 0.66 ns, under the 0.7 ns that the automotive
+# stepping will ask for, so that its ECO finds few slow nets.
+repair_design -slew_margin 45 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 detailed_placement

@@ -1,10 +1,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build/routed.odb
+read_db $build/repaired.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $flow_dir/fme_func.sdc
 set block [ord::get_db_block]
+
+# Sign-off applies 5% on-chip variation, and so do the reports here.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 set reports $build/reports
 
 # NAMES
@@ -39,6 +43,8 @@ save_image -width 2400 {*}$plain $reports/routed.png
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/final.spef
+source $flow_dir/parasitics.tcl
+read_corner_parasitics $build/final.spef
 
 # REPORTS
 utl::teeFileBegin $reports/final_summary.txt

@@ -185,7 +185,9 @@ puts "macro tie cells: $ties"
 # KEEP-OUTS
 # Rows are cut a little around every macro, and a strip in front of each
 # pin edge is kept free of logic so that hold buffers can go there later.
-cut_rows -halo_width_x 2.4 -halo_width_y 1.0
+# The halo in y keeps the n-wells of the first row 1.8 um or more from the
+# macro's own (NW.b1).
+cut_rows -halo_width_x 2.4 -halo_width_y 2.0
 set whitespace 10.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -335,6 +337,74 @@ foreach upper $window_insts {
 puts "channels kept free: $channels"
 if {$channels != 6} {
   error "expected six window channels, found $channels"
+}
+
+# CHANNEL MOUTHS
+# Each read register drives a buffer fixed at the spine end of its channel,
+# and the aligners are driven from there. Driven from the register itself,
+# the aligner gates were placed beside or below the column, where the
+# wire-length estimate sees a short net but the route has to leave by the
+# mouth and come back, over 1.5 mm.
+set mouth_master [$db findMaster sg13g2_buf_4]
+set mouth_pitch [expr {[$mouth_master getWidth] + 2 * $site}]
+set mouths 0
+foreach upper $window_insts {
+  if {[$upper getOrient] ne "R0"} {
+    continue
+  }
+  foreach lower $window_insts {
+    if {[$lower getOrient] ne "MX" || [[$lower getBBox] xMin] != [[$upper getBBox] xMin] ||
+        [[$lower getBBox] yMax] >= [[$upper getBBox] yMin] ||
+        [[$upper getBBox] yMin] - [[$lower getBBox] yMax] > round(2 * $channel * $dbu)} {
+      continue
+    }
+    set bbox [$upper getBBox]
+    set west [expr {[$bbox xMin] == [$core xMin]}]
+    set top [lindex [pin_rows $upper 1 1] 0]
+    set bottom [expr {[lindex [pin_rows $lower 1 1] 0] + $row_step}]
+    set rows {}
+    for {set y $bottom} {$y + $row_step <= $top} {incr y $row_step} {
+      lappend rows $y
+    }
+    set half [expr {[llength $rows] / 2}]
+    foreach macro [list $upper $lower] rows_used [list [lreverse [lrange $rows $half end]] [lrange $rows 0 [expr {$half - 1}]]] {
+      set registers [lsort -integer -index 0 [pin_flops $macro A_DOUT*]]
+      set per_row [expr {([llength $registers] + [llength $rows_used] - 1) / [llength $rows_used]}]
+      set index 0
+      foreach entry $registers {
+        set flop [lindex $entry 1]
+        set y [lindex $rows_used [expr {$index / $per_row}]]
+        set column [expr {$index % $per_row}]
+        if {$west} {
+          set x [expr {[$bbox xMax] - ($column + 1) * $mouth_pitch + $site}]
+        } else {
+          set x [expr {[$bbox xMin] + $column * $mouth_pitch + $site}]
+        }
+        set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+        set output [$flop findITerm Q]
+        set register_net [$output getNet]
+        set mouth_net [odb::dbNet_create $block "read_mouth_$mouths"]
+        foreach iterm [$register_net getITerms] {
+          if {$iterm ne $output} {
+            $iterm disconnect
+            $iterm connect $mouth_net
+          }
+        }
+        set buffer [odb::dbInst_create $block $mouth_master "read_mouth_$mouths"]
+        [$buffer findITerm A] connect $register_net
+        [$buffer findITerm X] connect $mouth_net
+        $buffer setOrient [dict get $row_orient $y]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        incr index
+        incr mouths
+      }
+    }
+  }
+}
+puts "read data buffers at the channel mouths: $mouths"
+if {$mouths != 768} {
+  error "expected 768 buffers at the channel mouths"
 }
 
 # PINS

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_constraints $flow_dir/fme_func.sdc
 set reports $build/reports
 
+# Sign-off applies 5% on-chip variation, and so does every repair from here.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 # GLOBAL ROUTE
 # TopMetal1 and TopMetal2 carry supplies only. Clock nets stay off Metal2,
 # which the cell pins crowd.
@@ -28,24 +32,62 @@ proc report_slack {file} {
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
   utl::teeFileEnd
 }
 estimate_parasitics -global_routing
 report_slack $reports/grt_summary.txt
 
-# HOLD REPAIR
-# Hold is repaired again with the routed wire estimates, which are longer
-# than the placement's. Setup reads pessimistic here and waits for the
-# extracted database.
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_incremental.rpt -allow_congestion
-estimate_parasitics -global_routing
+# REPAIR
+# The global routes show what the placement estimate missed, such as a net
+# that has to go round a macro column, so slew, capacitance and timing are
+# repaired again on them. Each repair is followed by legalization and a
+# reroute of the nets that it touched.
+proc legalize_and_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# The buffers at the channel mouths were kept by dont_touch through the
+# tree's repair. Here their inputs may need a buffer, which dont_touch
+# forbids, so it is lifted and the setup repair removes no buffer instead.
+unset_dont_touch [get_cells read_mouth_*]
+
+# Transitions are held to 0.66 ns, under the 0.7 ns that the automotive
+# stepping will ask for, so that its ECO finds few slow nets.
+repair_design -slew_margin 45 -cap_margin 20
+legalize_and_reroute $reports/grt_design.rpt
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+legalize_and_reroute $reports/grt_setup.rpt
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+legalize_and_reroute $reports/grt_hold.rpt
 report_slack $reports/grt_repaired.txt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+write_db $build/grt.odb
+
+# DETAILED ROUTE
+# A long detailed route can break an antenna rule that the global route
+# kept, so diodes are added and routed again until none is left. Fill
+# comes last, so that the diodes still find free sites.
+set_thread_count $::env(ROUTE_CORES)
+proc route_details {} {
+  global reports
+  detailed_route \
+    -output_drc $reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+route_details
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  route_details
+}
+check_antennas -report_file $reports/antenna.rpt
 
 # FILL
 # Fill cells only, since the kit's decap cells break a Metal1 rule.
@@ -53,14 +95,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_supplies
-write_db $build/grt.odb
-
-# DETAILED ROUTE
-set_thread_count $::env(ROUTE_CORES)
-detailed_route \
-  -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
 write_db $build/routed.odb
-
-check_antennas -report_file $reports/antenna.rpt

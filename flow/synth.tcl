@@ -18,6 +18,12 @@ read_slang --top fme -G LANES=$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top fme
 yosys proc
 
+# Register arrays become flops word by word here. The memory passes inside
+# synth would widen them first, and the flops would then lose the array
+# indices that the RTL comparison pairs them by.
+memory_collect
+memory_map
+
 # Blackboxes without loads would be swept away.
 setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_slgcp_1
 

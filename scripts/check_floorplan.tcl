@@ -133,7 +133,7 @@ proc check_floorplan {} {
 
   # KEEP-OUTS
   set halo_x [expr {round(2.4 * $dbu)}]
-  set halo_y [expr {round(1.0 * $dbu)}]
+  set halo_y [expr {round(2.0 * $dbu)}]
   set keepouts {}
   foreach inst $macros {
     set box [$inst getBBox]
@@ -189,6 +189,35 @@ proc check_floorplan {} {
         }
       }
     }
+  }
+
+  # CHANNEL MOUTHS
+  set mouths 0
+  foreach inst [$block getInsts] {
+    if {![string match read_mouth_* [$inst getName]]} {
+      continue
+    }
+    incr mouths
+    set box [$inst getBBox]
+    set inside 0
+    foreach macro [dict values $window] {
+      set macro_box [$macro getBBox]
+      set edge [expr {[$macro_box xMin] == [$core xMin] ? [$macro_box xMax] : [$macro_box xMin]}]
+      if {[$box xMin] >= [$macro_box xMin] && [$box xMax] <= [$macro_box xMax] &&
+          abs(([$box xMin] + [$box xMax]) / 2 - $edge) <= 60 * $dbu &&
+          abs(([$box yMin] + [$box yMax]) / 2 - ([$macro getOrient] eq "R0" ? [$macro_box yMin] : [$macro_box yMax])) <= 60 * $dbu} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      fail "[$inst getName] is not at a channel mouth"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      fail "[$inst getName] is not fixed"
+    }
+  }
+  if {$mouths != 768} {
+    fail "$mouths read data buffers at the channel mouths, expected 768"
   }
 
   # PINS

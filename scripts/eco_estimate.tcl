@@ -53,6 +53,10 @@ proc load_design {} {
   } elseif {[info exists env(EXTRACT)] && $env(EXTRACT)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    # The timer sees extracted wires only through a parasitics file.
+    set spef [file join $env(BUILD_DIR) check_extracted.spef]
+    write_spef $spef
+    read_spef $spef
     puts "database $db, parasitics extracted from its wires"
   } else {
     estimate_parasitics -placement
@@ -61,6 +65,9 @@ proc load_design {} {
   if {[llength [all_clocks]] == 0} {
     fail "no clocks defined"
   }
+  # The same 5% on-chip variation as sign-off.
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
 }
 
 proc measure {} {

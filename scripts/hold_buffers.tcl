@@ -34,7 +34,8 @@ proc load_design {} {
 }
 
 # AREAS
-# A hold buffer is an instance named hold<N>, the name repair_timing -hold gives every buffer it inserts.
+# A hold buffer is an instance named hold<N>, as repair_timing -hold names them, or
+# hold_eco_<N>, the delay cells of the repair after routing.
 proc measure {} {
   global figures
   load_design
@@ -51,7 +52,7 @@ proc measure {} {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^hold(_eco_)?[0-9]+$} [$inst getName]]} {
       incr count
       set hold_area [expr {$hold_area + $area}]
     }
@@ -62,7 +63,7 @@ proc measure {} {
   # A database after hold repair always holds some, so none found means the
   # naming has changed and the check would pass on nothing.
   if {$count == 0} {
-    fail "no instances named hold<N> found"
+    fail "no instances named hold<N> or hold_eco_<N> found"
   }
   set figures [list $count $hold_area $cell_area]
 }

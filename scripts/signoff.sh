@@ -21,7 +21,7 @@ step() {
 }
 
 openroad_check() {
-  DB=build/fme/final.odb EXTRACT=1 BUILD_DIR=build/fme NUM_CORES=${NUM_CORES:-4} \
+  DB=build/fme/final.odb SPEF=build/fme/final.spef BUILD_DIR=build/fme NUM_CORES=${NUM_CORES:-4} \
     openroad -no_init -no_splash -exit "$1" 2>&1 | tee "build/fme/reports/$(basename "$1" .tcl).txt"
 }
 

@@ -27,6 +27,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; functional mode holds both test inputs low"
 
+# SYNTHESIS
+[[retimed]]
+registers = ["g_lane[0].u_lane.candidate_mx[8]", "g_lane[0].u_lane.candidate_my[7]",
+  "g_lane[0].u_lane.candidate_my[8]", "g_lane[0].u_lane.l2_row[1]",
+  "g_lane[0].u_lane.l2_row_sum[0][0]", "g_lane[0].u_lane.l2_row_sum[0][11]",
+  "g_lane[0].u_lane.l2_row_sum[0][22]", "g_lane[0].u_lane.l2_row_sum[1][0]",
+  "g_lane[0].u_lane.l2_row_sum[1][11]", "g_lane[0].u_lane.l2_row_sum[1][22]",
+  "g_lane[0].u_lane.l2_subtract[3]", "g_lane[0].u_lane.lane_mx[8]", "g_lane[0].u_lane.lane_my[7]",
+  "g_lane[0].u_lane.lane_my[8]", "g_lane[1].u_lane.candidate_mx[8]",
+  "g_lane[1].u_lane.candidate_my[7]", "g_lane[1].u_lane.candidate_my[8]",
+  "g_lane[1].u_lane.l2_row[1]", "g_lane[1].u_lane.l2_row_sum[0][0]",
+  "g_lane[1].u_lane.l2_row_sum[0][11]", "g_lane[1].u_lane.l2_row_sum[0][22]",
+  "g_lane[1].u_lane.l2_row_sum[1][0]", "g_lane[1].u_lane.l2_row_sum[1][11]",
+  "g_lane[1].u_lane.l2_row_sum[1][22]", "g_lane[1].u_lane.l2_subtract[3]",
+  "g_lane[1].u_lane.lane_mx[8]", "g_lane[1].u_lane.lane_my[7]", "g_lane[1].u_lane.lane_my[8]",
+  "g_lane[2].u_lane.candidate_mx[8]", "g_lane[2].u_lane.candidate_my[0]",
+  "g_lane[2].u_lane.candidate_my[7]", "g_lane[2].u_lane.candidate_my[8]",
+  "g_lane[2].u_lane.l2_row[1]", "g_lane[2].u_lane.l2_row_sum[0][0]",
+  "g_lane[2].u_lane.l2_row_sum[0][11]", "g_lane[2].u_lane.l2_row_sum[0][22]",
+  "g_lane[2].u_lane.l2_row_sum[1][0]", "g_lane[2].u_lane.l2_row_sum[1][11]",
+  "g_lane[2].u_lane.l2_row_sum[1][22]", "g_lane[2].u_lane.l2_subtract[3]",
+  "g_lane[2].u_lane.lane_mx[0]", "g_lane[2].u_lane.lane_mx[8]", "g_lane[2].u_lane.lane_my[7]",
+  "g_lane[2].u_lane.lane_my[8]", "g_lane[2].u_lane.lane_phase", "g_lane[2].u_lane.round_phase",
+  "res_data[27]", "res_data[35]", "res_data[36]", "res_data[45]", "res_data[53]", "res_data[54]",
+  "res_data[63]", "res_data[71]", "res_data[72]", "res_data[81]", "res_data[89]", "res_data[90]",
+  "u_compare.best8_vector[0][7]", "u_compare.best8_vector[0][15]", "u_compare.best8_vector[0][16]",
+  "u_compare.best8_vector[1][7]", "u_compare.best8_vector[1][15]", "u_compare.best8_vector[1][16]",
+  "u_compare.best8_vector[2][7]", "u_compare.best8_vector[2][15]", "u_compare.best8_vector[2][16]",
+  "u_compare.best8_vector[3][8]", "u_compare.best8_vector[3][16]", "u_compare.best8_vector[3][17]",
+  "u_compare.part_vector[7]", "u_compare.part_vector[15]", "u_compare.part_vector[17]",
+  "u_interp.entry_1", "u_interp.entry_2", "u_interp.entry_3", "u_interp.phase_0[1]",
+  "u_interp.phase_1[1]", "u_interp.phase_2[1]", "u_interp.phase_3[0]", "u_interp.phase_3[1]",
+  "u_interp.stage_entry[0]", "u_mb_buf.lane_word[0]"]
+reason = "synthesis merges a register that always holds the same value as another one (for example the low bits of a sum and a difference of the same operands) and removes registers that hold a constant, so these RTL registers have no partner in the netlist; equiv proves the final netlist against the synthesized one register by register"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

@@ -1,0 +1,377 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/routed.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $flow_dir/fme_func.sdc
+set block [ord::get_db_block]
+
+# Sign-off applies 5% on-chip variation, and so does every repair from here.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+
+# PARASITICS
+source $flow_dir/parasitics.tcl
+read_corner_parasitics $build/routed.spef
+
+proc report_slack {file} {
+  utl::teeFileBegin $file
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+  utl::teeFileEnd
+}
+report_slack $reports/repair_before.txt
+
+# ROUTING STATE
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.3
+set_global_routing_layer_adjustment Metal5 0.15
+remove_fillers
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+
+# SCAN ENABLE
+# The earlier repairs skip nets under case analysis, which left the scan
+# enable tree with slow branches, so it is repaired here with the case
+# analysis lifted. Every other net is held by dont_touch meanwhile: let
+# loose on the whole design, this repair put small buffers on data nets,
+# sized for wires that were not routed yet, and one of them later drove
+# 215 fF at 1.36 ns.
+set scan_nets {}
+set pending [list [[$block findBTerm scan_en] getNet] [[$block findBTerm scan_mode] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $scan_nets [$net getName]]} {
+    continue
+  }
+  dict set scan_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $scan_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "scan enable and test mode nets: [dict size $scan_nets]"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 45 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# MACRO PINS
+# The macros' own limits are tighter than the core's, 0.6 ns of transition
+# on an input and 64 fF on an output at the slow corner. Buffers that the
+# repairs had left 400 um or more from a macro pin broke both. A macro
+# output whose nearest load is over 100 um away gets a buffer at the pin,
+# and an input over 0.45 ns gets a strong driver 4 um in front of it.
+proc pin_position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  set step [expr {[$inst getOrient] eq "R0" ? -4.0 : 4.0}]
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + $step}]]
+}
+
+set pin_buffers 0
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set nearest 1e18
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      lassign [$other getAvgXY] found other_x other_y
+      set nearest [expr {min($nearest, abs($other_x - $x) + abs($other_y - $y))}]
+    }
+  }
+  if {$nearest > 100 * $dbu} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [pin_position $iterm] -buffer_name pin_buffer_ -net_name pin_buffer_
+    incr pin_buffers
+  }
+}
+puts "buffers at macro outputs: $pin_buffers"
+
+set strong_drivers 0
+foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= 0.45} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+    -location [pin_position [sta::sta_to_db_pin $pin]] -buffer_name pin_buffer_ -net_name pin_buffer_
+  incr strong_drivers
+}
+puts "strong drivers at macro inputs: $strong_drivers"
+
+# CLOCK PINS
+# The tree step moved each register that hung far from its driver to the
+# nearest net of its tree with a spare fanout, and one port register of
+# the macroblock buffer landed on a branch net 0.55 ns ahead of the mean,
+# over the port skew limit. A register on a net that also drives clock
+# buffers and is clocked over 0.35 ns ahead of the mean moves to the
+# nearest leaf net of its tree with a spare fanout.
+# A register left with a slow clock edge gets a buffer of its own beside
+# it.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_root {net} {
+  set driver [clock_driver $net]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [clock_driver $net]
+  }
+  return $net
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [clock_driver $net]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]] &&
+      ![drives_buffers $net]} {
+    lappend leaf_nets [list $net [clock_root $net] {*}[$driver getLocation]]
+  }
+}
+
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+}
+set arrival_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+set moved 0
+set local_buffers 0
+dict for {clock_pin arrival} $arrivals {
+  set inst [$clock_pin getInst]
+  set net [$clock_pin getNet]
+  if {$arrival > $arrival_mean - 0.35 || ![drives_buffers $net]} {
+    continue
+  }
+  set root [clock_root $net]
+  lassign [$inst getLocation] x y
+  set best "NULL"
+  set best_distance [expr {300 * $dbu}]
+  foreach entry $leaf_nets {
+    lassign $entry candidate candidate_root candidate_x candidate_y
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$candidate_root eq $root && $distance < $best_distance && [llength [$candidate getITerms]] < 9} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL"} {
+    foreach changed_net [list $net $best] {
+      if {[$changed_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed_net getWire]
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+  }
+}
+puts "registers moved to leaf nets: $moved"
+
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"] {
+  if {[get_property $pin slew_max] <= 0.16} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_local_ -net_name clock_local_]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  incr local_buffers
+}
+puts "registers given a clock buffer of their own: $local_buffers"
+
+# The trunk of each column drives its leaves over about 4 mm of wire, and
+# the leaf of the macroblock buffer sees a 0.63 ns edge, which makes that
+# macro's slow read path miss. Its leaf gets a driver of its own beside
+# the trunk.
+set leaf_drivers 0
+proc net_driver_pin {pin} {
+  return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+foreach macro [get_cells -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist" *] {
+  set leaf_output [net_driver_pin [get_pins -of_objects $macro -filter "name == A_CLK"]]
+  set leaf_input [get_pins -of_objects [get_cells -of_objects $leaf_output] -filter "name == A"]
+  set trunk [sta::sta_to_db_pin [net_driver_pin $leaf_input]]
+  lassign [[$trunk getInst] getLocation] x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $leaf_input] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_leaf_feed_ -net_name clock_leaf_feed_]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  incr leaf_drivers
+}
+puts "macroblock buffer leaves with a driver of their own: $leaf_drivers"
+
+# SETUP
+# Paths still short of the margin are sized up in place, which needs no
+# new net.
+repair_timing -setup -setup_margin 0.2 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# HOLD ENDPOINTS
+# Endpoints under the hold margin at either corner, from the extracted
+# routes. The resizer's own hold repair re-estimated the whole design for
+# every buffer here, so the delay cells are chosen and placed by this loop.
+set hold_margin 0.04
+set setup_floor 0.10
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc hold_slack {pin} {
+  return [get_property $pin slack_min]
+}
+
+proc setup_slack {pin} {
+  return [get_property $pin slack_max]
+}
+
+set endpoints {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [get_property $end endpoint]
+  dict set endpoints [get_full_name $pin] $pin
+}
+puts "hold endpoints under [format %.3f $hold_margin] ns: [dict size $endpoints]"
+
+# Each delay cell goes 4 um in front of its endpoint, on the side away
+# from the macro, and is widened or doubled until hold is met, as long as
+# setup keeps its floor.
+set inserted 0
+set unmet {}
+dict for {name pin} $endpoints {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    lappend unmet [format "%s %.3f (port)" $name [hold_slack $pin]]
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    set step [expr {[$inst getOrient] eq "R0" ? -4 : 4}]
+  } else {
+    set step 0
+  }
+  set load $pin
+  set cells 0
+  while {[hold_slack $pin] < $hold_margin && $cells < 4} {
+    # The command adds a number to the names that it is given.
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $load] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $step * ($cells + 1)}]] \
+      -buffer_name hold_eco_ -net_name hold_eco_]]
+    set cell_name [$delay getName]
+    incr inserted
+    incr cells
+    foreach master [lrange $delay_cells 1 end] {
+      if {[hold_slack $pin] >= $hold_margin} {
+        break
+      }
+      set previous [[$delay getMaster] getName]
+      replace_cell $cell_name $master
+      if {[setup_slack $pin] < $setup_floor} {
+        replace_cell $cell_name $previous
+        break
+      }
+    }
+    set load [get_pins $cell_name/A]
+  }
+  if {[hold_slack $pin] < $hold_margin} {
+    lappend unmet [format "%s %.3f" $name [hold_slack $pin]]
+  }
+}
+puts "delay cells inserted: $inserted"
+foreach line $unmet {
+  puts "hold still under the margin: $line"
+}
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+    lappend changed $inst
+  }
+}
+puts "new, resized or moved cells: [llength $changed]"
+
+# ROUTING
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again.
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "nets to route again: $rerouted"
+global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt -allow_congestion
+
+set_thread_count $::env(ROUTE_CORES)
+proc route_details {} {
+  global reports
+  detailed_route \
+    -output_drc $reports/repair_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+route_details
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  route_details
+}
+check_antennas -report_file $reports/repair_antenna.rpt
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+write_db $build/repaired.odb
