@@ -76,3 +76,66 @@ Runs
      - 0 (router); 4 (KLayout, NW.b1)
      - 1,563,978 (no fill)
      - first_route.rst, first_signoff.rst
+   * - second route (channel mouths), placement
+     - placement
+     - -0.610
+     - -7.509
+     - not run
+     -
+     - not run
+     - 2,659,283 with macros (56%)
+     - second_route.rst
+   * - second route, clock tree and repair
+     - clock tree
+     - -0.110 (5% derate)
+     - -0.246
+     - +0.019
+     -
+     - not run
+     - 2,799,906 with macros (59%)
+     - second_route.rst
+   * - second route, routed
+     - detailed route
+     - -0.220 (extracted, no RC corners)
+     - -0.267
+     - -0.027
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2,822,027 with macros (59%)
+     - second_route.rst
+   * - repair after routing, first version
+     - GDS, whole sign-off
+     - -0.325 (sign-off)
+     - -1.998
+     - met
+     - 0
+     - 0 (router); KLayout not finished
+     - 2,822,027 with macros
+     - second_route.rst
+   * - repair after routing, second version
+     - GDS, whole sign-off
+     - -0.396 (sign-off)
+     - -2.843
+     - met
+     - 0
+     - 0 (router); KLayout not finished
+     - 2,821,975 with macros
+     - second_route.rst
+   * - repair after routing, third version
+     - GDS, whole sign-off
+     - -0.239 (sign-off)
+     - -1.905
+     - met
+     - 0
+     - 0 (router); KLayout not finished
+     - 2,822,053 with macros
+     - second_route.rst
+   * - repair after routing with sign-off's RC corners, 3a67ebe
+     - GDS, whole sign-off
+     - -0.048 (sign-off)
+     - -0.197
+     - -0.004 (fast)
+     - 0
+     - 0 (router); 2 (KLayout, NW.b1)
+     - 2,822,461 with macros
+     - second_route.rst

@@ -10,79 +10,92 @@ cost lanes, an APB3 configuration port on its own clock, and full scan.
 
 ![routed layout](runs/routed.png)
 
-The design is not signed off. This revision is the first full pass: the
-full RTL through scan, clock tree, routing and GDS, with one whole sign-off
-run on the routed database. Its misses are listed in `signoff/pending` and
-below. RTL freeze is declared (see the end of this file).
+The design is not signed off. This revision is the second route: read
+data buffered at the channel mouths, a repair stage on the routed
+database, and a whole sign-off run on the result. Its misses are listed
+in `signoff/pending` and below. RTL freeze is declared (see the end of
+this file).
 
 ## Targets
 
-Figures from the sign-off run on commit 08051e1 unless another run is named.
+Figures from the whole sign-off run (`make signoff`) on the database
+built by the scripts of commit 3a67ebe, recorded in
+`runs/second_route.rst`, unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, four channels | at most 324 cycles per macroblock | 285 | `signoff` bench, workload run |
 | latency, command to result | at most 336 cycles | 268 | same |
-| setup, core clock at slow, 1.08 V, 125 C | no negative slack | -0.957 ns at slow, 183 endpoints (total -38.6 ns); typical and fast met | `signoff` slack |
-| hold, every corner, both modes | no negative slack | -0.187 ns at slow, -0.155 typical, -0.133 fast (21, 57, 150 endpoints) | `signoff` slack |
-| max transition on core nets | 1.2 ns | 152 pins over at slow, worst 2.91 ns | `signoff` electrical |
-| static IR drop per rail | 3% | 0.15% VDD, 0.17% VSS, fed at the chip strap crossings of the integration notes | `signoff` ir |
-| DRC, LVS | clean, no waiver | LVS clean; DRC 4 markers (NW.b1) in the design, none counted inside the kit's macros | `signoff` drc, lvs |
-| hold buffers | under 10% of cell area | 0.39% (371 cells, 6,058 um2) | `scripts/hold_buffers.tcl` |
-| macro clock lead on the registers | about 0.5 ns | 0.483 ns at slow, register skew 0.272 ns | `scripts/clock_tree.tcl` |
-| automotive ECO estimate | at most 4% of instances | not trusted yet (see open items) | `scripts/eco_estimate.tcl` |
+| setup, core clock at slow, 1.08 V, 125 C | no negative slack | -0.048 ns at slow, 5 endpoints (0.197 ns in all), in the interpolator; typical and fast met | `signoff` slack |
+| hold, every corner, both modes | no negative slack | -0.004 ns at fast in both modes, one endpoint; slow and typical met | `signoff` slack |
+| max transition on core nets | 1.2 ns | pass at every corner and in both modes (slew, capacitance, fanout) | `signoff` electrical |
+| clock slew, port skew | 150 ps, 0.5 ns | pass | `signoff` clocks |
+| antennas | none | pass | `signoff` antenna |
+| static IR drop per rail | 3% | 0.13% VDD, 0.13% VSS, fed at the chip strap crossings of the integration notes | `signoff` ir |
+| DRC, LVS | clean, no waiver | LVS clean; DRC 2 markers (NW.b1) at the top macros' pin edges, none counted inside the kit's macros | `signoff` drc, lvs |
+| RTL against the final netlist | equal | pass, 40 of 37,403 points on random cycles (`rtl`); `equiv` proved | `signoff` rtl, equiv |
+| hold buffers | under 10% of cell area | 1.39% (22,239 um2 of 1,601,498 um2) | `scripts/hold_buffers.tcl` |
+| macro clock lead on the registers | about 0.5 ns | 0.380 ns at slow, 0.092 ns at fast; register skew 0.666 ns at slow, over the script's 0.50 ns | `scripts/clock_tree.tcl` |
+| automotive ECO estimate | at most 4% of instances | 0.11%: 1 endpoint under 20 ps of hold, 107 nets over 0.7 ns, of 97,128 instances | `scripts/eco_estimate.tcl` |
 | scan chains | eight, every flop, flushed | pass: chains of 43 and 1,562 to 1,563 flops | `scripts/scan_flush.sh` |
-| starting utilization, aspect | 53%, about 1.6:1 | 53.0%, 2761 x 1727 um (1.599) | `scripts/check_floorplan.tcl` |
-| cells (limit's planned size 64,000, at most 1.5 times) | about 32,000 in the plan | pass (synth_cells 76,299) | `signoff` size |
-| bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, pass, 28 of 30 and 16 of 20 | `signoff` bench, coverage, mutants |
+| starting utilization, aspect | 53%, about 1.6:1 | 53.0%, 2761.9 x 1727.5 um (1.599) | `scripts/check_floorplan.tcl` |
+| cells (limit's planned size 64,000, at most 1.5 times) | about 32,000 in the plan | pass (synth_cells 76,346) | `signoff` size |
+| bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, pass, pass | `signoff` bench, coverage, mutants |
+
+The whole run's verdict was SIGNOFF FAIL with 24 checks passed. Of the
+failed checks, `antenna`, `clocks` and `electrical` failed only because
+`signoff/pending` still held their rows when the run started; those rows
+are removed in this revision. Open: `slack`, `drc` and `record`.
 
 ## What is closed and what is open
 
 Closed in this revision:
 
-- specification with the physical plan, interface specification, design
-  review table and integration notes in `doc/`
-- bit-exact reference model (`model/`) and the generated cases (`tests/cases/`)
-- RTL of every unit at full size, `LANES = 3`, and a self-checking
-  testbench of twelve runs
-- constraints for the `func` and `shift` modes
-- synthesis, floorplan, power grid, scan, placement, clock tree, routing
-  and GDS scripts, driven by `make`
-- a global route with no overflow and a detailed route with no violation
-  of the router's own checker (`runs/first_route.rst`)
-- own checks: scan flush, four-state reset, floorplan targets, clock tree,
-  hold-buffer area and the automotive ECO estimate
+- every read register drives a buffer fixed at its channel's mouth, which
+  removed the 1.7 mm detours of the first route (setup -0.957 ns, 152
+  slew and 16 capacitance misses there)
+- a repair stage on the routed database (`flow/repair.tcl`): scan enable
+  tree, buffers at macro pins, clock pin repair, setup sizing and delay
+  cells for hold, then an incremental route
+- hold at every corner, antennas, transition and capacitance, clock slew
+  and port skew, all passing in the whole run
+- the `rtl` comparison, after register arrays are mapped word by word in
+  synthesis and the registers that synthesis merges are listed
+- rows 2.0 um clear of every macro in y, for NW.b1
+- the final report, the clock tree and the ECO estimate scripts read the
+  extracted parasitics (they timed pin loads alone before)
+- hand-off views: `make views` writes Liberty at slow, typical and fast,
+  each in a session of its own with its RC corner, the abstract LEF, and
+  copies of the netlists, parasitics, constraints and GDS. Built on this
+  database; `res_valid` leaves 2.96, 1.88 and 1.27 ns after the clock
+  at the three corners (smallest load)
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at slow (-0.957 ns), slew (152 pins over 1.2 ns) and capacitance
-  (16 pins): the read registers sit at their macro pins in the channels
-  and drive the aligners in the spine over up to 800 um with no buffer.
-  The post-route repair of these nets is the next step.
-- hold (-0.187 ns at slow, -0.133 ns at fast) at the write data inputs of
-  the macros, after a repair at global route that read clean. Resizer hold
-  repair on the routed database took about 40 s a buffer, and a batch
-  insertion of delay cells stopped in the detailed router (DRT-1010, on the
-  routed database's wires), see `runs/first_route.rst`.
-- 111 antenna violations on long Metal3 routes, made after the antenna
-  repair at global route.
-- one clock pin at 237.6 ps of slew at typical, against 150 ps.
-- 4 DRC markers (NW.b1) where the cell rows stop 1.0 um short of a macro's
-  pin edge; the rows need at least 1.8 um there.
+- setup at slow, -0.048 ns on 5 endpoints of the interpolator's diagonal
+  filter. The repair after routing sizes cells only, and it reads the
+  nets it has just changed without parasitics, so it stopped short of its
+  0.2 ns margin.
+- hold at fast, -0.004 ns at one write data input of a window macro, for
+  the same reason.
+- DRC: 2 NW.b1 markers where the row under the top macro of each column
+  ends 1.565 um from the macro's n-well, which reaches 0.225 um below the
+  macro outline. The row halo in y needs about 2.3 um (now 2.0).
+- the clock tree script's register skew: 0.666 ns at slow against its own
+  bar of 0.50 ns. The figures of the first route (0.272 ns) were taken
+  without parasitics and are withdrawn. Sign-off's port skew passes.
+- the tree step's move of far registers may pick a branch net; it put one
+  port register 0.55 ns ahead of the mean, and the repair after routing
+  moves such registers to a leaf net. The tree step should choose leaf
+  nets only.
 - `runs/signoff.csv` for the `record` check, written once a run passes.
-- signoff's `rtl` check leaves 12 outputs and 3,612 registers unmatched
-  between RTL and netlist; the bench passes on both netlists.
-- `scripts/eco_estimate.tcl` reads no net over 0.7 ns where signoff finds
-  nets over 1.2 ns, and its hold count stops at 500; its figures are not
-  used until that is mended.
-- `structure` and `crossings` failed in the whole run and pass since the
-  allowed constant outputs, unread inputs and crossing entries were added
-  to `signoff/fme.toml` (run with `--only structure,crossings`).
 - the cell count is 2.4 times the plan's estimate of 32,000 instances,
   while the locked limit plans 64,000 cells.
-- `make signoff` has not yet been run in one piece from a clean checkout:
-  the stages were run one by one with the committed scripts.
-- the hand-off views (LEF, Liberty) and the automotive ECO.
+- `make signoff` has not been run in one piece from a clean checkout. The
+  stages of this revision were run one make target at a time; the repair
+  stage was run in a folder of its own and its results copied into
+  `build/fme/` with their input stamps.
+- the automotive ECO.
 
 The six surviving mutants were each traced at every port in every run,
 from zero and from all-ones starts, without a difference: step and read
@@ -123,13 +136,19 @@ flow through placement with its floorplan check, and `signoff run --early`
 on the placed database.
 
 `make place` builds synthesis, floorplan, power grid and placement into
-`build/fme/`, and `make cts`, `make route`, `make final` and `make gds` go
-on to the clock tree, the routed database, the final views and the GDS.
-`make synth LANES=4` builds the four-lane netlist into `build/fme-lanes4/`.
+`build/fme/`, and `make cts`, `make route`, `make repair`, `make final`
+and `make gds` go on to the clock tree, the routed database, the repair
+after routing, the final views and the GDS. `make views` writes the
+hand-off views into `build/fme/views/`. `make synth LANES=4` builds the
+four-lane netlist into `build/fme-lanes4/`. Every stage reruns when the
+content of its scripts changes.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, then runs
 `signoff run signoff/fme.toml` in full and the own checks on the routed
-database (`scripts/signoff.sh`). It takes about two hours on 15 cores.
+database (`scripts/signoff.sh`). It takes about three hours on 15 cores.
+The figures above come from stages run one make target at a time with
+these scripts; a single `make signoff` from a clean checkout has not been
+run on this revision.
 
 ## RTL freeze
 
