@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $build/placed.odb
 source $platform/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_corner_rc $platform/setRC.tcl
 read_constraints $flow_dir/fme_func.sdc
 set block [ord::get_db_block]
 
@@ -31,7 +33,9 @@ puts "macro clock pins taken off [$root_net getName]: [llength $macro_clock_pins
 # Clock nets run on Metal3 to Metal5, and the tree is sized for Metal4.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_wire_rc -clock -layer Metal4
+foreach {corner scale} $corner_scales {
+  set_wire_rc -corner $corner -clock -layer Metal4
+}
 clock_tree_synthesis \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
@@ -70,6 +74,19 @@ proc net_driver {net} {
   return "NULL"
 }
 
+# Only leaf nets, which drive no clock buffer, take a moved register, so
+# that it keeps about the depth of its neighbours: a move onto a branch
+# net put one port register of the macroblock buffer 0.55 ns ahead of the
+# mean.
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set roots {}
 set branch_nets {}
 foreach inst [$block getInsts] {
@@ -77,7 +94,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm X] getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![drives_buffers $net]} {
     lappend branch_nets [list $net [tree_root $net] {*}[$inst getLocation]]
   }
 }

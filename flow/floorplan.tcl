@@ -186,8 +186,10 @@ puts "macro tie cells: $ties"
 # Rows are cut a little around every macro, and a strip in front of each
 # pin edge is kept free of logic so that hold buffers can go there later.
 # The halo in y keeps the n-wells of the first row 1.8 um or more from the
-# macro's own (NW.b1).
-cut_rows -halo_width_x 2.4 -halo_width_y 2.0
+# macro's own (NW.b1). The macro's n-well reaches 0.225 um past its outline
+# and a cell's about 0.21 um past the row, so the halo is 2.4 um: at 2.0,
+# two rows ended 1.565 um from a macro's n-well.
+cut_rows -halo_width_x 2.4 -halo_width_y 2.4
 set whitespace 10.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

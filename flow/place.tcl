@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $build/pdn.odb
 source $platform/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_corner_rc $platform/setRC.tcl
 read_constraints $flow_dir/fme_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

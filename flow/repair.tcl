@@ -257,7 +257,10 @@ repair_timing -setup -setup_margin 0.2 -skip_buffering -skip_gate_cloning -skip_
 # Endpoints under the hold margin at either corner, from the extracted
 # routes. The resizer's own hold repair re-estimated the whole design for
 # every buffer here, so the delay cells are chosen and placed by this loop.
-set hold_margin 0.04
+# The nets that the loop makes have no parasitics in this session, and at
+# a margin of 0.04 ns one macro input ended 4 ps short at sign-off, so the
+# margin is 0.05 ns.
+set hold_margin 0.05
 set setup_floor 0.10
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

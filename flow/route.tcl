@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $build/cts.odb
 source $platform/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_corner_rc $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $flow_dir/fme_func.sdc
 set reports $build/reports

@@ -1,5 +1,8 @@
 #!/bin/bash
 # Usage: scripts/signoff.sh; run from the project root (make signoff) on a routed build/fme.
+# SIGNOFF_CORES (10 unless set) is the thread count of the sign-off run; the
+# flow's own NUM_CORES stays pinned, since its results repeat only at a fixed
+# count.
 set -uo pipefail
 
 passed=0
@@ -26,7 +29,7 @@ openroad_check() {
 }
 
 signoff_verdict() {
-  signoff run signoff/fme.toml --out build/signoff/fme -j "${NUM_CORES:-4}" 2>&1 | tee build/fme/reports/signoff.txt
+  signoff run signoff/fme.toml --out build/signoff/fme -j "${SIGNOFF_CORES:-10}" 2>&1 | tee build/fme/reports/signoff.txt
   tail -1 build/fme/reports/signoff.txt | grep -q '^SIGNOFF PASS'
 }
 
