@@ -24,7 +24,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan pdn place cts route repair final gds views signoff check flow-ci ci clean FORCE
+.PHONY: synth floorplan pdn place cts route repair final gds eco views eco-views signoff check flow-ci ci clean FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so
@@ -49,6 +49,9 @@ $(eval $(call stamp,repair,flow/repair.tcl flow/parasitics.tcl flow/fme_func.sdc
 $(eval $(call stamp,final,flow/final.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,gds,flow/gds.py))
 $(eval $(call stamp,views,flow/views.tcl flow/fme_func.sdc))
+$(eval $(call stamp,eco,eco/eco.tcl eco/fme_eco.sdc flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,eco_views,flow/views.tcl flow/fme_func.sdc eco/fme_eco.sdc))
+$(eval $(call stamp,eco_final,flow/final.tcl eco/report.tcl eco/fme_eco.sdc flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 
 ci:
 	scripts/ci.sh
@@ -103,6 +106,33 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/repaired.odb $(INPUTS)/final.sha
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(INPUTS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ fme 2>&1 | tee $(LOGS)/gds.log
 
+# AUTOMOTIVE STEPPING
+# An ECO on the base's final database, in a folder of its own, in two
+# rounds with an extraction between them. The base's extraction, final
+# step and GDS writer serve it unchanged.
+ECO_DIR := $(BUILD_DIR)_eco
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/routed.odb: $(BUILD_DIR)/final.odb $(INPUTS)/eco.sha
+	@mkdir -p $(ECO_DIR)/logs
+	ECO_INPUT=$(BUILD_DIR)/final.odb ECO_SPEF=$(BUILD_DIR)/final.spef ECO_OUTPUT=$@ BUILD_DIR=$(ECO_DIR) \
+	  $(OPENROAD) -exit eco/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_routed.log
+
+$(ECO_DIR)/routed.spef: $(ECO_DIR)/routed.odb $(INPUTS)/extract.sha
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(ECO_DIR)/logs/extract.log
+
+$(ECO_DIR)/repaired.odb: $(ECO_DIR)/routed.odb $(ECO_DIR)/routed.spef $(INPUTS)/eco.sha
+	ECO_INPUT=$(ECO_DIR)/routed.odb ECO_SPEF=$(ECO_DIR)/routed.spef ECO_OUTPUT=$@ BUILD_DIR=$(ECO_DIR) \
+	  $(OPENROAD) -exit eco/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_repaired.log
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/repaired.odb $(INPUTS)/eco_final.sha
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(ECO_DIR)/logs/final.log
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -exit eco/report.tcl 2>&1 | tee $(ECO_DIR)/logs/report.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(INPUTS)/gds.sha
+	$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@ fme 2>&1 | tee $(ECO_DIR)/logs/gds.log
+
 # HAND-OFF VIEWS
 # Liberty for each corner and the abstract LEF, then the netlists,
 # parasitics, constraints and GDS beside them.
@@ -117,11 +147,23 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fme_$(corner).lib)
 $(VIEWS)/fme_%.lib: $(BUILD_DIR)/final.gds $(INPUTS)/views.sha
 	VIEW_CORNER=$* $(OPENROAD) -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
+# The automotive stepping's views carry its own transition limit.
+ECO_VIEWS := $(ECO_DIR)/views
+
+eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/fme_$(corner).lib)
+	cp $(ECO_DIR)/final.v $(ECO_DIR)/final_pg.v $(ECO_DIR)/final.spef $(ECO_DIR)/final.gds $(ECO_VIEWS)/
+	cp flow/fme_func.sdc flow/fme_shift.sdc eco/fme_eco.sdc $(ECO_VIEWS)/
+	ls -l $(ECO_VIEWS)
+
+$(ECO_VIEWS)/fme_%.lib: $(ECO_DIR)/final.gds $(INPUTS)/eco_views.sha
+	VIEW_CORNER=$* BUILD_DIR=$(ECO_DIR) STEPPING_SDC=eco/fme_eco.sdc $(OPENROAD) -exit flow/views.tcl 2>&1 | \
+	  tee $(ECO_DIR)/logs/views_$*.log
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the routed
 # design. Each runs even when an earlier one fails, and the target fails
 # if any did.
-signoff: $(BUILD_DIR)/final.gds
+signoff: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
 	scripts/signoff.sh
 
 clean:

@@ -37,6 +37,9 @@ close $output
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] fme_func.sdc]
+if {[info exists ::env(STEPPING_SDC)]} {
+  read_sdc $::env(STEPPING_SDC)
+}
 
 # The chip times the paths to and from the ports with its own drivers, so
 # the arcs carry no driving cell of ours.

@@ -32,6 +32,7 @@ step "model self-tests" python3 tests/test_model.py
 step "generated cases match the model" cases_unchanged
 step "signoff function" signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "$jobs"
+step "automotive stepping configuration" signoff validate signoff/fme_eco.toml
 step "four-state reset" scripts/reset_x.sh
 step "flow through placement" make flow-ci
 step "signoff early" signoff run signoff/fme.toml --early build/fme/placed.odb \

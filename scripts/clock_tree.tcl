@@ -26,6 +26,7 @@ proc load_design {} {
     fail "no parasitics file $env(SPEF)"
   }
   source flow/common.tcl
+  source flow/parasitics.tcl
   read_db $db
   source $platform/setRC.tcl
   set ::clock_tree_built 1
@@ -34,7 +35,7 @@ proc load_design {} {
     # The reader only warns about a name it cannot find and leaves that net
     # without wires, so every warning is made fatal.
     utl::teeStringBegin
-    set status [catch {read_spef $env(SPEF)} message]
+    set status [catch {read_corner_parasitics $env(SPEF)} message]
     set log [utl::teeStringEnd]
     if {$status} {
       error $message

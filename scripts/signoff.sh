@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: scripts/signoff.sh; run from the project root (make signoff) on a routed build/fme.
-# SIGNOFF_CORES (10 unless set) is the thread count of the sign-off run; the
+# SIGNOFF_CORES (7 unless set) is the thread count of each sign-off run; the
 # flow's own NUM_CORES stays pinned, since its results repeat only at a fixed
 # count.
 set -uo pipefail
@@ -24,22 +24,37 @@ step() {
 }
 
 openroad_check() {
-  DB=build/fme/final.odb SPEF=build/fme/final.spef BUILD_DIR=build/fme NUM_CORES=${NUM_CORES:-4} \
-    openroad -no_init -no_splash -exit "$1" 2>&1 | tee "build/fme/reports/$(basename "$1" .tcl).txt"
+  local level=$1
+  DB=build/$level/final.odb SPEF=build/$level/final.spef BUILD_DIR=build/$level NUM_CORES=${NUM_CORES:-4} \
+    openroad -no_init -no_splash -exit "$2" 2>&1 | tee "build/$level/reports/$(basename "$2" .tcl).txt"
+}
+
+# The two levels' sign-off runs go side by side, each with its own folder.
+signoff_run() {
+  signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "${SIGNOFF_CORES:-7}" >"build/$1/reports/signoff.txt" 2>&1
 }
 
 signoff_verdict() {
-  signoff run signoff/fme.toml --out build/signoff/fme -j "${SIGNOFF_CORES:-10}" 2>&1 | tee build/fme/reports/signoff.txt
-  tail -1 build/fme/reports/signoff.txt | grep -q '^SIGNOFF PASS'
+  wait "$2"
+  cat "build/$1/reports/signoff.txt"
+  tail -1 "build/$1/reports/signoff.txt" | grep -q '^SIGNOFF PASS'
 }
 
-step "signoff" signoff_verdict
+signoff_run fme &
+base_run=$!
+signoff_run fme_eco &
+eco_run=$!
+
+step "signoff fme" signoff_verdict fme $base_run
+step "signoff fme_eco" signoff_verdict fme_eco $eco_run
 step "scan flush" scripts/scan_flush.sh build/fme/final.odb
 step "four-state reset" scripts/reset_x.sh
 step "floorplan targets" openroad -no_init -no_splash -db build/fme/final.odb -exit scripts/check_floorplan.tcl
-step "clock tree" openroad_check scripts/clock_tree.tcl
-step "hold buffers" openroad_check scripts/hold_buffers.tcl
-step "automotive ECO estimate" openroad_check scripts/eco_estimate.tcl
+step "clock tree" openroad_check fme scripts/clock_tree.tcl
+step "hold buffers" openroad_check fme scripts/hold_buffers.tcl
+step "automotive ECO estimate" openroad_check fme scripts/eco_estimate.tcl
+step "hold buffers, automotive stepping" openroad_check fme_eco scripts/hold_buffers.tcl
+step "scan flush, automotive stepping" scripts/scan_flush.sh build/fme_eco/final.odb
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
