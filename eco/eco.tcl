@@ -38,9 +38,9 @@ report_slack $reports/eco_${round}_before.txt
 # ROUTING STATE
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.3
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 remove_fillers
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
@@ -84,7 +84,11 @@ set_dont_use [list sg13g2_buf_1 sg13g2_buf_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2
 repair_design -slew_margin 10 -cap_margin 10
 
 # SETUP
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Paths short of the margin are sized and buffered, with the same cells
+# barred as above. A weak gate that drives a long wire needs a buffer,
+# since the kit has no stronger size of it, and the second round sees
+# the new buffers with their wires.
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
 unset_dont_use $delay_cells
 
 # HOLD ENDPOINTS

@@ -30,9 +30,9 @@ report_slack $reports/repair_before.txt
 # ROUTING STATE
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.3
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 remove_fillers
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]

@@ -16,13 +16,16 @@ set_timing_derate -late 1.05
 # TopMetal1 and TopMetal2 carry supplies only. Clock nets stay off Metal2,
 # which the cell pins crowd.
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-# The horizontal layers keep a smaller reserve, since the read data of each
-# channel leaves through its mouth on Metal3 and Metal5 alone, and that is
-# where the router left its last overflow with 0.3 on every layer.
+# The horizontal layers keep a small reserve, since the read data of each
+# channel leaves through its mouth on Metal3 and Metal5 alone. With 0.3 on
+# every layer and again with 0.15 on these two, the router left overflow
+# there (33 at 0.15, in the east column's middle mouths), and each later
+# incremental route then spent its time on it. The later stages use the
+# same values.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.3
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # A remaining overflow is let through, reported, and judged by the detailed
 # router's violation count.
