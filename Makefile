@@ -163,7 +163,9 @@ $(ECO_VIEWS)/fme_%.lib: $(ECO_DIR)/final.gds $(INPUTS)/eco_views.sha
 # The whole sign-off run, then the project's own checks on the routed
 # design. Each runs even when an earlier one fails, and the target fails
 # if any did.
-signoff: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+# The automotive stepping is built inside the script, beside the base's
+# sign-off run.
+signoff: $(BUILD_DIR)/final.gds
 	scripts/signoff.sh
 
 clean:

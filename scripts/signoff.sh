@@ -29,12 +29,17 @@ openroad_check() {
     openroad -no_init -no_splash -exit "$2" 2>&1 | tee "build/$level/reports/$(basename "$2" .tcl).txt"
 }
 
-# The two levels' sign-off runs go side by side, each with its own folder.
+# The base's sign-off run starts at once and the automotive stepping is
+# built beside it, then signed off in a folder of its own.
 signoff_run() {
   signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "${SIGNOFF_CORES:-7}" >"build/$1/reports/signoff.txt" 2>&1
 }
 
 signoff_verdict() {
+  if [[ -z $2 ]]; then
+    echo "no sign-off run for $1"
+    return 1
+  fi
   wait "$2"
   cat "build/$1/reports/signoff.txt"
   tail -1 "build/$1/reports/signoff.txt" | grep -q '^SIGNOFF PASS'
@@ -42,11 +47,17 @@ signoff_verdict() {
 
 signoff_run fme &
 base_run=$!
-signoff_run fme_eco &
-eco_run=$!
+eco_run=
+eco_built=0
+eco_build() {
+  "${MAKE:-make}" --no-print-directory eco && eco_built=1
+}
+step "automotive stepping build" eco_build
+if ((eco_built)); then
+  signoff_run fme_eco &
+  eco_run=$!
+fi
 
-step "signoff fme" signoff_verdict fme $base_run
-step "signoff fme_eco" signoff_verdict fme_eco $eco_run
 step "scan flush" scripts/scan_flush.sh build/fme/final.odb
 step "four-state reset" scripts/reset_x.sh
 step "floorplan targets" openroad -no_init -no_splash -db build/fme/final.odb -exit scripts/check_floorplan.tcl
@@ -55,6 +66,8 @@ step "hold buffers" openroad_check fme scripts/hold_buffers.tcl
 step "automotive ECO estimate" openroad_check fme scripts/eco_estimate.tcl
 step "hold buffers, automotive stepping" openroad_check fme_eco scripts/hold_buffers.tcl
 step "scan flush, automotive stepping" scripts/scan_flush.sh build/fme_eco/final.odb
+step "signoff fme" signoff_verdict fme "$base_run"
+step "signoff fme_eco" signoff_verdict fme_eco "$eco_run"
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
