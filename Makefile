@@ -45,11 +45,11 @@ $(eval $(call stamp,place,flow/place.tcl flow/parasitics.tcl flow/fme_func.sdc $
 $(eval $(call stamp,cts,flow/cts.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
-$(eval $(call stamp,repair,flow/repair.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,repair,flow/repair.tcl flow/parasitics.tcl flow/guides.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,final,flow/final.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,gds,flow/gds.py))
 $(eval $(call stamp,views,flow/views.tcl flow/fme_func.sdc))
-$(eval $(call stamp,eco,eco/eco.tcl eco/fme_eco.sdc flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,eco,eco/eco.tcl eco/fme_eco.sdc flow/parasitics.tcl flow/guides.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,eco_views,flow/views.tcl flow/fme_func.sdc eco/fme_eco.sdc))
 $(eval $(call stamp,eco_final,flow/final.tcl eco/report.tcl eco/fme_eco.sdc flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 

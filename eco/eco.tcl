@@ -20,6 +20,7 @@ set_timing_derate -late 1.05
 # The scaled copies are written beside a copy of the input's file, so
 # that nothing is written into the base's folder.
 source $flow_dir/parasitics.tcl
+source $flow_dir/guides.tcl
 set round [file rootname [file tail $::env(ECO_OUTPUT)]]
 file copy -force $::env(ECO_SPEF) $build/${round}_input.spef
 read_corner_parasitics $build/${round}_input.spef
@@ -244,6 +245,7 @@ proc route_details {} {
 route_details
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 1
+  clear_guide_congestion
   route_details
 }
 check_antennas -report_file $reports/eco_${round}_antenna.rpt

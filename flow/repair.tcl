@@ -14,6 +14,7 @@ set reports $build/reports
 
 # PARASITICS
 source $flow_dir/parasitics.tcl
+source $flow_dir/guides.tcl
 read_corner_parasitics $build/routed.spef
 
 proc report_slack {file} {
@@ -368,6 +369,7 @@ proc route_details {} {
 route_details
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
+  clear_guide_congestion
   route_details
 }
 check_antennas -report_file $reports/repair_antenna.rpt
