@@ -82,7 +82,11 @@ puts "clock nets and drivers held: [llength $held]"
 # them on one net, at 1.56 ns once routed.
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [list sg13g2_buf_1 sg13g2_buf_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 {*}$delay_cells]
+# The test inputs' case analysis is lifted meanwhile, since the repair
+# skips nets under it, and the base's scan enable tree reached 2.0 ns.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # SETUP
 # Paths short of the margin are sized and buffered, with the same cells
