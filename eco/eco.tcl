@@ -57,7 +57,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CLOCK TREE
-# The tree's topology is frozen, so its nets and buffers are held.
+# The tree's topology is frozen, so its nets and buffers are held. The
+# clock gates are left free: the kit has one size of them, and a held
+# gate stops the repair where it buffers the scan enable in front of its
+# test pin (RSZ-3006).
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
@@ -65,7 +68,7 @@ foreach net [$block getNets] {
     lappend held $net
     foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && ![$driver isDoNotTouch]} {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
         $driver setDoNotTouch 1
         lappend held $driver
       }
