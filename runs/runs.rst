@@ -139,3 +139,39 @@ Runs
      - 0 (router); 2 (KLayout, NW.b1)
      - 2,822,461 with macros
      - second_route.rst
+   * - third route (RC corners in the estimates), 391ea8d
+     - global route
+     - -1.087 (estimate)
+     - -95.55
+     - -0.530 (estimate)
+     - 33 (mouths of the east column)
+     - not run
+     - not measured
+     - third_route.rst
+   * - third route, reserve 0.05 on Metal3 and Metal5, 725885f
+     - routed, extracted
+     - -0.133
+     - -0.398
+     - -0.026 (fast)
+     - 0
+     - 0 (router)
+     - not measured
+     - third_route.rst
+   * - third route, repair after routing, a7818ad (make signoff at b4a2527)
+     - GDS, whole sign-off
+     - -0.079 (sign-off)
+     - -0.079
+     - -0.005 (fast)
+     - 0
+     - 0 (router); 0 (KLayout)
+     - 2,837,892 with macros (59%)
+     - third_route.rst
+   * - automotive stepping, two ECO rounds, b4a2527
+     - GDS, whole sign-off
+     - -0.079 (sign-off)
+     - -0.079
+     - -0.013 (fast, 60 ps)
+     - 0
+     - 0 (router); KLayout not finished
+     - 2,842,623 with macros (60%)
+     - third_route.rst

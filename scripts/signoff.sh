@@ -30,7 +30,8 @@ openroad_check() {
 }
 
 # The base's sign-off run starts at once and the automotive stepping is
-# built beside it, then signed off in a folder of its own.
+# built beside it. The stepping's own run waits for the base's, since the
+# two runs and the ECO's routes side by side ran out of memory on 47 GB.
 signoff_run() {
   signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "${SIGNOFF_CORES:-7}" >"build/$1/reports/signoff.txt" 2>&1
 }
@@ -53,10 +54,6 @@ eco_build() {
   "${MAKE:-make}" --no-print-directory eco && eco_built=1
 }
 step "automotive stepping build" eco_build
-if ((eco_built)); then
-  signoff_run fme_eco &
-  eco_run=$!
-fi
 
 step "scan flush" scripts/scan_flush.sh build/fme/final.odb
 step "four-state reset" scripts/reset_x.sh
@@ -67,6 +64,10 @@ step "automotive ECO estimate" openroad_check fme scripts/eco_estimate.tcl
 step "hold buffers, automotive stepping" openroad_check fme_eco scripts/hold_buffers.tcl
 step "scan flush, automotive stepping" scripts/scan_flush.sh build/fme_eco/final.odb
 step "signoff fme" signoff_verdict fme "$base_run"
+if ((eco_built)); then
+  signoff_run fme_eco &
+  eco_run=$!
+fi
 step "signoff fme_eco" signoff_verdict fme_eco "$eco_run"
 
 if ((failed)); then
