@@ -210,8 +210,8 @@ pins at 0.70 ns. The clock leaves sit on the frozen tree, whose nets and
 buffers the ECO holds.
 
 Lines of the stepping's whole run, as far as it had come when this record
-was written (``drc``, ``lvs``, ``ir``, ``rtl``, ``mutants`` and ``goals``
-still running):
+was written (``drc``, ``lvs``, ``ir``, ``rtl`` and ``goals`` still
+running; 22 checks had passed, ``mutants`` among them):
 
 .. code-block:: text
 
@@ -231,5 +231,5 @@ same order. Reading the parasitics first is the next change; it has not
 been tried.
 
 Not run or not finished in this session: the stepping's DRC, LVS, IR
-drop, RTL comparison, mutants and goals; ``make eco-views``; ``make
+drop, RTL comparison and goals; ``make eco-views``; ``make
 views`` on this revision's base.

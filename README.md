@@ -65,10 +65,10 @@ final ECO database.
 | equivalence to the frozen netlist | proved | pass | `signoff` equiv |
 | hold buffers, base and ECO | under 10% of cell area | 1.29% (20,978 um2 of 1,621,165 um2) | `scripts/hold_buffers.tcl` |
 
-The stepping's whole run had passed 23 checks, including `frozen`,
-`equiv`, `routing` and `clocks`, and failed `slack` and `electrical`, when
-this revision was written. Its `drc`, `lvs`, `ir`, `rtl`, `mutants` and
-`goals` had not finished, so the 4% goal has no sign-off figure yet. The
+The stepping's whole run had passed 22 checks, including `frozen`,
+`equiv`, `routing`, `clocks` and `mutants`, and failed `slack` and
+`electrical`, when this revision was written. Its `drc`, `lvs`, `ir`,
+`rtl` and `goals` had not finished, so the 4% goal has no sign-off figure yet. The
 first attempt at this run was killed by the out-of-memory killer while it
 ran beside the base's run, and it was started again alone.
 
@@ -106,6 +106,13 @@ Open, each with its figure in `signoff/pending`:
   routing put in a fanout buffer that drives 2.03 ns once routed. The
   stage has no second round.
 - the clock tree script's register skew against its own bar of 0.50 ns
+- the automotive stepping: hold at 60 ps missed by 0.013 ns at the
+  `mb_data` ports (21 endpoints), because the ECO session reads the
+  constraints before the parasitics and so counts the port budgets from
+  another reference register than sign-off does; transition over 0.7 ns
+  at one macro data input, two macro clock leaf inputs on the frozen tree
+  and two other pins; the base's setup miss; its whole sign-off run not
+  finished here
 - `runs/signoff.csv` for the `record` check, written once a run passes
 - the cell count is 2.4 times the plan's estimate of 32,000 instances,
   while the locked limit plans 64,000 cells
