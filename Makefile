@@ -24,7 +24,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan pdn place cts route repair final gds eco views eco-views signoff check flow-ci ci clean FORCE
+.PHONY: synth floorplan pdn place cts route repair final gds eco views eco-views eco-picture signoff check flow-ci ci clean FORCE
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so
@@ -198,6 +198,22 @@ $(ECO_VIEWS)/ir_%.rpt: $(SIGNOFF_OUT)/fme_eco/ir/%.log
 $(ECO_VIEWS)/timing_%_hold.rpt: $(ECO_DIR)/final.gds $(INPUTS)/eco_views.sha flow/reports.tcl
 	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) BUILD_DIR=$(ECO_DIR) \
 	  STEPPING_SDC=eco/fme_eco.sdc $(OPENROAD) -exit flow/reports.tcl 2>&1 | tee $(ECO_DIR)/logs/reports_$*.log
+
+# PICTURE OF THE STEPPING'S CHANGES
+# The instances of both final databases, compared by name, master and box.
+eco-picture: $(ECO_DIR)/reports/eco_changes.png
+
+$(BUILD_DIR)/reports/instances.txt: $(BUILD_DIR)/final.odb scripts/instance_list.tcl
+	@mkdir -p $(@D)
+	DB=$< LIST=$@ $(OPENROAD) -exit scripts/instance_list.tcl 2>&1 | tee $(LOGS)/instance_list.log
+
+$(ECO_DIR)/reports/instances.txt: $(ECO_DIR)/final.odb scripts/instance_list.tcl
+	@mkdir -p $(@D)
+	DB=$< LIST=$@ $(OPENROAD) -exit scripts/instance_list.tcl 2>&1 | tee $(ECO_DIR)/logs/instance_list.log
+
+$(ECO_DIR)/reports/eco_changes.png: $(BUILD_DIR)/reports/instances.txt $(ECO_DIR)/reports/instances.txt \
+                                    scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(word 1,$^) $(word 2,$^) $@ $(@D)/eco_changes.txt
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the routed

@@ -26,6 +26,25 @@ cases_unchanged() {
     test -z "$(git status --porcelain -- tests/cases)"
 }
 
+# The picture script counts one change of each kind in the hand-written
+# lists, and stops on a list with a line it can't read.
+picture_counts() {
+  local out=build/ci-picture
+  mkdir -p "$out"
+  "${PYTHON_EXE:-python3}" scripts/eco_picture.py tests/cases/eco_picture/base.txt \
+    tests/cases/eco_picture/eco.txt "$out/changes.png" "$out/changes.txt" &&
+    test -s "$out/changes.png" &&
+    for kind in added resized moved removed; do
+      grep -qx "$kind: 1" "$out/changes.txt" || { echo "expected one $kind"; return 1; }
+    done
+}
+picture_rejects_bad_list() {
+  local out=build/ci-picture
+  mkdir -p "$out"
+  ! "${PYTHON_EXE:-python3}" scripts/eco_picture.py tests/cases/eco_picture/bad.txt \
+    tests/cases/eco_picture/eco.txt "$out/bad.png" "$out/bad.txt"
+}
+
 jobs=${NUM_CORES:-4}
 
 step "model self-tests" python3 tests/test_model.py
@@ -34,6 +53,8 @@ step "signoff function" signoff run signoff/fme.toml --only lock,design,bench,co
   --out build/signoff/ci-function -j "$jobs"
 step "automotive stepping configuration" signoff validate signoff/fme_eco.toml
 step "four-state reset" scripts/reset_x.sh
+step "change picture counts" picture_counts
+step "change picture rejects a bad list" picture_rejects_bad_list
 step "flow through placement" make flow-ci
 step "signoff early" signoff run signoff/fme.toml --early build/fme/placed.odb \
   --out build/signoff/ci-early -j "$jobs"
