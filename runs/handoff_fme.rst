@@ -1,14 +1,15 @@
 Hand-off reports of the consumer base: excerpts
 ===============================================
 
-Excerpts of the timing and IR reports written beside the hand-off views
-of the consumer base, on the final database of the closing run at
-49c2d87. The timing reports were written by ``flow/reports.tcl`` at
-ff58a71 (the closing run's own version crashed the timer before writing
-them), one session for each mode and corner, with the scaled parasitics
-of that corner; the IR reports are taken from the log of that run's
-``ir`` check. Each excerpt is the report's head: worst slack, total
-negative slack and the first path's endpoints and slack.
+Excerpts of the timing and IR reports that make views wrote beside the
+hand-off views of the consumer base, in the release run (make signoff in
+a fresh clone of 2566cd5, then make views in the same clone). The timing
+reports come from flow/reports.tcl, one session for each mode and corner
+with the parasitics scaled to that corner; the IR reports are taken from
+the log of that run's ir check. Each excerpt is the report's head: worst
+slack, total negative slack, and the first path's start and end points
+and slack. Written by scripts/handoff_excerpts.py from the folder
+build/fme/views.
 
 ``timing_func_slow_setup.rpt``
 
@@ -48,7 +49,6 @@ negative slack and the first path's endpoints and slack.
    Startpoint: mb_valid (input port clocked by core_clk)
    Endpoint: u_mb_buf.access_data[7]$_DFFE_PP_
              (rising edge-triggered flip-flop clocked by core_clk)
-   Path Group: core_clk
    ...
    2.232   slack (MET)
 
@@ -74,10 +74,8 @@ negative slack and the first path's endpoints and slack.
    worst slack max 23.447
    tns max 0.000
    Startpoint: rst_n (input port clocked by core_clk)
-   Startpoint: rst_n (input port clocked by core_clk)
    Endpoint: g_lane[0].u_lane.u_clock_gate.u_cell
              (rising edge-triggered flip-flop clocked by core_clk)
-   Path Group: path delay
    ...
    23.447   slack (MET)
 
@@ -88,7 +86,6 @@ negative slack and the first path's endpoints and slack.
    hold, shift mode, slow corner, worst 20 paths
    worst slack min 0.059
    tns min 0.000
-   Startpoint: u_window.group_data[1][55]$_DFFE_PP_
    Startpoint: u_window.group_data[1][55]$_DFFE_PP_
                (rising edge-triggered flip-flop clocked by core_clk)
    Endpoint: u_window.g_plane[1].g_group[2].u_sram.u_macro
@@ -104,10 +101,8 @@ negative slack and the first path's endpoints and slack.
    worst slack max 27.375
    tns max 0.000
    Startpoint: rst_n (input port clocked by core_clk)
-   Startpoint: rst_n (input port clocked by core_clk)
    Endpoint: g_lane[0].u_lane.u_clock_gate.u_cell
              (rising edge-triggered flip-flop clocked by core_clk)
-   Path Group: path delay
    ...
    27.375   slack (MET)
 
@@ -118,7 +113,6 @@ negative slack and the first path's endpoints and slack.
    hold, shift mode, fast corner, worst 20 paths
    worst slack min 0.043
    tns min 0.000
-   Startpoint: u_interp.buffer_pixel[1][226]$_DFFE_PP_
    Startpoint: u_interp.buffer_pixel[1][226]$_DFFE_PP_
                (rising edge-triggered flip-flop clocked by core_clk)
    Endpoint: u_window.group_data[2][156]$_DFFE_PP_
