@@ -202,3 +202,21 @@ Runs
      - 0 (router); pass (sign-off drc)
      - 1,634,190 standard cells (sign-off)
      - fifth_route.rst
+   * - release run, release 1.0, 2566cd5
+     - GDS, recorded and --release sign-off of the base: SIGNOFF PASS in both
+     - +0.196 (sign-off)
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 (router); pass (sign-off drc, with and without the extra rules)
+     - 1,630,460 standard cells (sign-off)
+     - release.rst
+   * - automotive stepping, release run, 2566cd5
+     - GDS, recorded and --release sign-off: SIGNOFF PASS in both
+     - +0.162 (sign-off)
+     - 0
+     - +0.024 (fast, 60 ps)
+     - 0
+     - 0 (router); pass (sign-off drc, with and without the extra rules)
+     - 1,634,190 standard cells (sign-off)
+     - release.rst

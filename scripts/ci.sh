@@ -45,6 +45,38 @@ picture_rejects_bad_list() {
     tests/cases/eco_picture/eco.txt "$out/bad.png" "$out/bad.txt"
 }
 
+# The excerpt script reads a folder of reports written here in the shape
+# of flow/reports.tcl's and the IR reports, and stops once an IR report
+# lacks its last summary line.
+excerpt_reports() {
+  local dir=$1 mode corner check rail
+  mkdir -p "$dir"
+  for mode in func shift; do
+    for corner in slow fast; do
+      for check in setup hold; do
+        printf '%s\n' "$check, $mode mode, $corner corner, worst 20 paths" "worst slack max 0.100" \
+          "tns max 0.000" "Startpoint: a (input port clocked by core_clk)" "Endpoint: b_reg" \
+          "          (rising edge-triggered flip-flop clocked by core_clk)" "Path Group: core_clk" \
+          "                              0.100   slack (MET)" >"$dir/timing_${mode}_${corner}_${check}.rpt"
+      done
+    done
+  done
+  for rail in VDD VSS; do
+    printf '%s\n' "Supply voltage   : 1.20e+00 V" "Worstcase voltage: 1.20e+00 V" "Average voltage  : 1.20e+00 V" \
+      "Average IR drop  : 4.84e-04 V" "Worstcase IR drop: 1.76e-03 V" "Percentage drop  : 0.15 %" >"$dir/ir_$rail.rpt"
+  done
+}
+excerpts_read_reports() {
+  excerpt_reports build/ci-excerpts/good &&
+    python3 scripts/handoff_excerpts.py build/ci-excerpts/good Title Intro >build/ci-excerpts/good.rst &&
+    test "$(grep -c 'code-block' build/ci-excerpts/good.rst)" -eq 10
+}
+excerpts_reject_short_report() {
+  excerpt_reports build/ci-excerpts/bad &&
+    sed -i '/^Percentage drop/d' build/ci-excerpts/bad/ir_VSS.rpt &&
+    ! python3 scripts/handoff_excerpts.py build/ci-excerpts/bad Title Intro >/dev/null
+}
+
 jobs=${NUM_CORES:-4}
 
 step "model self-tests" python3 tests/test_model.py
@@ -55,6 +87,8 @@ step "automotive stepping configuration" signoff validate signoff/fme_eco.toml
 step "four-state reset" scripts/reset_x.sh
 step "change picture counts" picture_counts
 step "change picture rejects a bad list" picture_rejects_bad_list
+step "report excerpts" excerpts_read_reports
+step "report excerpts reject a short report" excerpts_reject_short_report
 step "flow through placement" make flow-ci
 step "signoff early" signoff run signoff/fme.toml --early build/fme/placed.odb \
   --out build/signoff/ci-early -j "$jobs"

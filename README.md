@@ -8,20 +8,34 @@ quarter-pel vectors and costs of the 16x16 block and its four 8x8 partitions
 a fixed 268 cycles later. It is built for IHP SG13G2 at 140 MHz, with three
 cost lanes, an APB3 configuration port on its own clock, and full scan.
 
+**Release 1.0 is commit 2566cd5.** Its release run, one `make signoff` in
+a fresh clone of 2566cd5 beside the project folder, with `signoff run
+signoff/fme.toml --release` and `signoff run signoff/fme_eco.toml
+--release` on that clone's final databases (started once they were
+built, beside the recorded runs), gave SIGNOFF PASS on both levels in every run, and every own
+check passed (`runs/release.rst`). Both revisions, the consumer base and
+the automotive stepping, are signed off; no check is pending.
+
 ![routed layout of the consumer base](runs/routed.png)
 
-Both revisions are signed off: one `make signoff` from a fresh clone of
-commit 49c2d87 gave SIGNOFF PASS for the consumer base (`signoff/fme.toml`)
-and for the automotive stepping (`signoff/fme_eco.toml`), and every own
-check passed on the same databases. Release 1.0 is not made yet: its bars need a second whole
-run, which reads the recorded figures and the committed views that this
-run wrote (see "What is closed and what is open").
+Routed layout of the consumer base (`make final`, release run; the same
+picture as the closing run's).
+
+![cells that the automotive stepping changed](runs/eco_changes.png)
+
+Cells that the automotive stepping changed, over the base's floorplan
+(`make eco-picture`, release run): red added (167 buffers and 7 antenna
+diodes), blue resized (266), on the base's cells in light grey and the
+fourteen SRAM macros in dark grey. Nothing was moved or removed. Each mark
+is drawn at least 16 um wide, so that it shows at this scale.
 
 ## Targets
 
-Figures from one `make signoff` in a fresh clone of commit 49c2d87 made
-beside the project folder, in one piece, with signoff 1.6d, unless
-another run is named (`runs/fifth_route.rst`).
+Figures from the release run: one `make signoff` in a fresh clone of
+commit 2566cd5 made beside the project folder, in one piece, with
+signoff 1.6d, and the `--release` runs of both levels on its databases
+(`runs/release.rst`). Every figure here is that run's, and equals the
+closing run's at 49c2d87 (`runs/fifth_route.rst`), whose flow it shares.
 
 ### Consumer base
 
@@ -65,70 +79,66 @@ macros, ports, pins, outline and the clock tree's topology frozen.
 | hold buffers, base and ECO | under 10% of cell area | 0.69% (the ECO added no delay cell) | `scripts/hold_buffers.tcl` |
 | scan chains | flushed | pass | `scripts/scan_flush.sh` |
 
-The stepping's run gave SIGNOFF PASS with 30 checks passed, `goals` (4 of
-4) among them; `rebuilt`, `levels`, `faults` and `record` were N/A.
+The stepping's release run gave SIGNOFF PASS with 32 checks passed,
+`goals` (4 of 4), `record` and `rebuilt` among them; `levels` and `faults`
+were N/A (no hardened macro, no fault listed). The base's gave SIGNOFF PASS
+with 31 passed; `frozen`, `levels` and `faults` were N/A.
 
 ## What is closed and what is open
 
-Closed in this revision (all from the closing run at 49c2d87):
+Closed at release 1.0 (2566cd5, release run):
 
+- both levels: SIGNOFF PASS in the recorded runs of `make signoff` and in
+  the `--release` runs, with `record` (figures within 2% of
+  `runs/signoff.csv`, which came out unchanged) and `rebuilt` (the
+  committed LEF and Liberty views, equal byte for byte to the rebuilt
+  ones) compared for the first time
 - the automotive stepping: hold at 60 ps, transition at 0.7 ns with no
-  clock net changed, 0.68% of cells changed, SIGNOFF PASS
-- setup at slow: synthesis maps carries with Kogge-Stone adders, and the
-  interpolator's diagonal filter is no longer the worst path (+0.196 ns)
-- hold at fast: the repair after routing has a second round on its own
-  extraction (+0.043 ns)
-- transition: nets of over 64 sinks, the scan enable among them, are
-  buffer trees built at placement
-- clock slew: every clock figure of the repair is read before its first
-  change, and registers far out on branch nets are moved or buffered at
-  the branch's driver
-- register skew 0.495 ns and macro lead 0.458 ns at slow, inside the clock
-  tree script's bars; late leaves take an earlier branch, and the early
-  tail is delayed
-- the mouth buffers stay fixed (the floorplan check passes)
-- the frozen outline (die 2,771.04 x 1,735.02 um), and the planned size
-  of about 76,000 cells in the specification
-- sessions that time read the parasitics before the constraints
-- the committed LEF and Liberty views of both steppings (`views/`), with
-  `[[rebuilt]]` entries in both configurations
-- `runs/signoff.csv`, written by the closing run
-- `lock` ran and passed in the closing run (clean clone beside the
-  project folder)
+  clock net changed, 0.68% of cells changed (`eco_changed_pct`), `frozen`
+  and `equiv` passed
+- `make views` and `make eco-views` ran whole in the release clone with
+  the corrected report script: GDS, abstract LEF, Liberty at slow,
+  typical and fast, netlists, SPEF at each corner, both modes' SDC, the
+  timing reports and the IR report of each rail; excerpts in
+  `runs/handoff_fme.rst` and `runs/handoff_fme_eco.rst`, written by
+  `scripts/handoff_excerpts.py`
+- the picture of the stepping's changes (`make eco-picture`)
+- setup at slow +0.196 ns, hold at fast +0.043 ns, IR 0.15% a rail,
+  register skew 0.495 ns and macro lead 0.458 ns at slow, floorplan
+  53.3%, hold buffers 0.69%, scan flush and four-state reset on both
+  databases
 
-Open:
+Open, and weak points that stay listed:
 
-- release 1.0: the release run (a whole `make signoff` from a fresh clone
-  followed by `signoff run ... --release` for both levels) has not been
-  made. The closing run recorded its figures rather than comparing them,
-  and had no `[[rebuilt]]` entries, so `record` and `rebuilt` read N/A in
-  it; both are first compared in the next whole run.
-- the register skew passes by 5 ps. The two read clock leaves at the end
-  of a 400 um branch wire set the latest arrival; the tree step does not
-  yet keep such leaves near their branch buffer.
+- the register skew passes its bar by 5 ps. The two read clock leaves at
+  the end of a 400 um branch wire set the latest arrival; the tree step
+  does not keep such leaves near their branch buffer.
 - the mouth buffers lose their fixed status at the end of the route stage
   and are fixed again in place; which command unfixes them is not known.
-- the README has no picture of the stepping's changes yet.
-- `make views` stopped in the closing run: its timing report script
-  crashed the timer (signal 11). The script was corrected after the run
-  (ff58a71), and the reports of both revisions were written with it on
-  the closing run's databases (`runs/handoff_fme.rst`,
-  `runs/handoff_fme_eco.rst`); a whole `make views` and `make eco-views`
-  with it have not run yet.
+- hold at 60 ps has 24 ps to spare, and the base's hold 43 ps.
+- at a release of over 10,000 cells sign-off leaves out the kit's extra
+  DRC rules; they ran and passed in the recorded runs of the same clone
+  (3228 s and 3462 s). Density is not checked by sign-off in either run,
+  and the SRAM macros are black boxes to DRC and LVS.
+- `rtl` rests 38 to 39 of 37,403 compare points on 20,000 random cycles
+  rather than a proof; `equiv` and `rtl` compare with the scan enable and
+  scan mode at 0.
 - `signoff/pending` is empty: no check of either level is waived.
 
-Commits after 49c2d87 change comments in `flow/route.tcl` and
-`flow/repair.tcl`, the timing report script, the configurations'
-`[[rebuilt]]` entries and the documents; the flow's results are those of
-49c2d87.
+Commits after 2566cd5 add the picture scripts (`scripts/instance_list.tcl`,
+`scripts/eco_picture.py`, `make eco-picture`), the excerpt generator
+(`scripts/handoff_excerpts.py`), their CI steps and the documents; the
+flow, constraints, RTL and sign-off configurations are those of 2566cd5.
 
 The six surviving mutants of earlier runs were each traced at every port,
 from zero and from all-ones starts, without a difference: step and read
 index counters that are not reset but are reloaded before use, lane 0's
 grid bit 3 that never rises, extra idle reads of the lane buffer, a lane
 round number loaded every cycle, and a lane clock gate that opens more
-often. They stay listed as survivors; the closing run's `mutants` check
-passed with its own survivors listed in its report.
+often. They stay listed as survivors, and are the same six (numbers 28,
+29, 94, 95, 98 and 106) that the release run's `mutants` checks of both
+levels passed with and listed. No test was written that tells them apart,
+since none of them changes any port in those traces.
 
 ## Layout of the repository
 
@@ -149,7 +159,8 @@ passed with its own survivors listed in its report.
 ## Running
 
 Tools needed: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT`, the platform files
+Python 3 with numpy and the klayout module (`$PYTHON_EXE` for the GDS
+and the change picture), the IHP SG13G2 kit in `$PDK_ROOT`, the platform files
 under `$FLOW_HOME/platforms/ihp-sg13g2`, and the `signoff` command, which is
 the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
@@ -158,7 +169,8 @@ The test command, which CI runs:
     make ci
 
 It runs the model self-tests, checks that the committed cases are what the
-generator writes, runs `signoff run signoff/fme.toml --only
+generator writes, runs the change picture and the report excerpt scripts
+on small inputs (and sees each reject a bad one), runs `signoff run signoff/fme.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset simulation, the
 flow through placement with its floorplan check, and `signoff run --early`
 on the placed database.
@@ -174,7 +186,11 @@ the content of its scripts changes.
 
 `make eco` builds the automotive stepping from the base's final database
 into `build/fme_eco/` (two ECO rounds, each with its own route and
-extraction), and `make eco-views` writes its views.
+extraction), and `make eco-views` writes its views. `make eco-picture` draws the
+stepping's changes over the base's floorplan
+(`build/fme_eco/reports/eco_changes.png`, with the list of changed cells
+beside it), and `python3 scripts/handoff_excerpts.py FOLDER TITLE INTRO`
+writes the excerpts of a views folder's reports.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, builds
 the Liberty and LEF views, runs `signoff run signoff/fme.toml --record` in
@@ -185,6 +201,12 @@ pinned (`NUM_CORES` 4, `ROUTE_CORES` 12), since its results repeat only
 at a fixed count; `SIGNOFF_CORES` (7) sets each sign-off run's threads.
 Each run writes its figures into `runs/signoff.csv`, which is committed
 only from a run that passed. It takes about four hours on 15 cores.
+
+The release run is `make signoff` in a fresh clone, then `signoff run
+signoff/fme.toml --release --out build/signoff/fme_release` and the same
+for `signoff/fme_eco.toml` (`--out build/signoff/fme_eco_release`); each
+takes 20 to 25 minutes, since a release of over 10,000 cells leaves the
+kit's extra DRC rules out.
 
 ## RTL freeze
 
