@@ -97,3 +97,34 @@ this clone's databases): 174 cells added (167 buffers of the ECO, 7
 antenna diodes of its routes), 266 resized, none moved or removed, 440 of
 98,940 instances without fill (0.445%). sign-off's ``eco_changed_pct``,
 0.677%, counts on its own basis.
+
+Flow and sign-off on the same endpoints
+---------------------------------------
+
+The automotive stepping's port hold, which an earlier stepping run read
+at +0.025 ns in the flow and -0.013 ns in sign-off, read on the release
+run's final ECO database at the fast corner, func mode, with the
+stepping's constraints. The flow's figure comes from
+``scripts/endpoint_hold.tcl`` (flow/reports.tcl's session: parasitics
+read before the constraints, then ``report_checks`` on the one path);
+sign-off's from its ``timing/func/fast_1p32V_m40C/sta.tsv`` of the
+stepping's recorded run. Both count the port budget from the clock pin
+of ``g_lane[0].u_lane.column_sum[1][84]$_DFF_P_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - flow (ns)
+     - sign-off (ns)
+   * - ``mb_data[59]`` to ``u_mb_buf.access_data[59]$_DFFE_PP_/D``, hold
+     - 0.0721
+     - 0.072118
+   * - worst hold, ``u_interp.buffer_pixel[1][226]`` to
+       ``u_window.group_data[2][156]`` (``timing_func_fast_hold.rpt``)
+     - 0.024
+     - 0.023941
+   * - worst setup at slow, ``u_mb_buf.g_buf[0].u_sram.u_macro`` to
+       ``u_mb_buf.mb_pixels[47]`` (``timing_func_slow_setup.rpt``)
+     - 0.162
+     - 0.16172
