@@ -127,7 +127,9 @@ Open, and weak points that stay listed:
 
 Commits after 2566cd5 add the picture scripts (`scripts/instance_list.tcl`,
 `scripts/eco_picture.py`, `make eco-picture`), the excerpt generator
-(`scripts/handoff_excerpts.py`), their CI steps and the documents; the
+(`scripts/handoff_excerpts.py`), their CI steps, a one-path hold report
+that sets the flow beside sign-off (`scripts/endpoint_hold.tcl`) and the
+documents; the
 flow, constraints, RTL and sign-off configurations are those of 2566cd5.
 
 The six surviving mutants of earlier runs were each traced at every port,
