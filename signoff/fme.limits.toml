@@ -70,3 +70,7 @@ max = 336
 [[goal]]
 figure = "die_area_um2"
 max = 4810000
+
+[[goal]]
+figure = "power_mw"
+max = 160

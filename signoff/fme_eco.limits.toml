@@ -75,3 +75,7 @@ max = 4810000
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_resized + cells_moved + cells_removed) / synth_cells"
 max = 4
+
+[[goal]]
+figure = "power_mw"
+max = 160
