@@ -215,6 +215,17 @@ $(ECO_DIR)/reports/eco_changes.png: $(BUILD_DIR)/reports/instances.txt $(ECO_DIR
                                     scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py $(word 1,$^) $(word 2,$^) $@ $(@D)/eco_changes.txt
 
+# POWER BREAKDOWN
+# Sign-off's power table by kind of cell and by unit, with the clock gates'
+# open share from sign-off's activity file.
+.PHONY: power-breakdown
+power-breakdown: $(BUILD_DIR)/reports/power_breakdown.rst
+
+$(BUILD_DIR)/reports/power_breakdown.rst: $(SIGNOFF_OUT)/fme/power/instances.tsv $(BUILD_DIR)/final.v \
+                                          $(SIGNOFF_OUT)/fme/activity/activity.tcl scripts/power_breakdown.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/power_breakdown.py $(word 1,$^) $(word 2,$^) $@ --activity $(word 3,$^)
+
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the routed
 # design. Each runs even when an earlier one fails, and the target fails

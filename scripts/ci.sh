@@ -77,6 +77,24 @@ excerpts_reject_short_report() {
     ! python3 scripts/handoff_excerpts.py build/ci-excerpts/bad Title Intro >/dev/null
 }
 
+# The power breakdown splits a hand-made power table by kind and unit and
+# reads the clock gate's open share, and stops on a table line cut short.
+power_breakdown_tables() {
+  local cases=tests/cases/power_breakdown out=build/ci-power
+  mkdir -p "$out"
+  python3 scripts/power_breakdown.py "$cases/instances.tsv" "$cases/netlist.v" "$out/good.rst" \
+    --activity "$cases/activity.tcl" &&
+    grep -Eq '^Clock network +4 +0\.127 +28\.2 %$' "$out/good.rst" &&
+    grep -Eq '^u_core\.u_clock_gate\.u_cell +140\.00 +35\.00 +25\.0 %' "$out/good.rst"
+}
+power_breakdown_rejects_bad_table() {
+  local cases=tests/cases/power_breakdown out=build/ci-power
+  mkdir -p "$out"
+  ! python3 scripts/power_breakdown.py "$cases/bad_instances.tsv" "$cases/netlist.v" "$out/bad.rst" \
+    --activity "$cases/activity.tcl" 2>"$out/bad.err" &&
+    grep -q 'bad_instances.tsv:11: 5 fields' "$out/bad.err"
+}
+
 jobs=${NUM_CORES:-4}
 
 step "model self-tests" python3 tests/test_model.py
@@ -89,6 +107,8 @@ step "change picture counts" picture_counts
 step "change picture rejects a bad list" picture_rejects_bad_list
 step "report excerpts" excerpts_read_reports
 step "report excerpts reject a short report" excerpts_reject_short_report
+step "power breakdown" power_breakdown_tables
+step "power breakdown rejects a bad table" power_breakdown_rejects_bad_table
 step "flow through placement" make flow-ci
 step "signoff early" signoff run signoff/fme.toml --early build/fme/placed.odb \
   --out build/signoff/ci-early -j "$jobs"
