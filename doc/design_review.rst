@@ -6,7 +6,13 @@ it, and each fault below comes with the case that shows it. The plan was
 fixed before the RTL was written. A second reading of the plan found the
 cases S1 to S3, which were settled in the specification and the interface
 specification. Row L1 came from the first whole sign-off run of the layout,
-and changed the floorplan. Bench runs are named by their ``+test`` argument.
+and changed the floorplan. Rows P1 to P7 come from a reading of the power
+changes against the specification: reads that enable only two column
+groups of the window store, and clock gates on the read registers, the
+filter stores and the output buffer. Bench runs are named by their
+``+test`` argument, and the gate testbench (``fme_gate_tb``) checks each
+gate's enable against the cycles in which its registers idle and counts
+the open cycles.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +156,84 @@ and changed the floorplan. Bench runs are named by their ``+test`` argument.
        channel (768 in all), and the aligners are driven from there.
      - ``signoff`` slack and electrical; the mouth buffers in
        ``scripts/check_floorplan.tcl``
+   * - P1
+     - A read leaves the macros of one column group idle, and an idle
+       macro keeps its last read word on ``A_DOUT`` (unknown before its
+       first read). If the read and the aligner decoded the column groups
+       differently, a word of another row or channel would enter the
+       costs without any error.
+     - serious
+     - The read enables the groups of ``w0`` and ``w1`` with the
+       aligner's own decode of ``c div 8``, including the unused codes 6
+       and 7. The read registers of the idle group do not load, and the
+       aligner never selects them.
+     - every bench run, which compares results bit for bit and starts
+       from random register and macro contents
+   * - P2
+     - A read register gate opened from a flag of the wrong cycle loads a
+       word that the macros did not read: a read right after a write, when
+       the macro enables held the write groups, or back-to-back reads at
+       different columns.
+     - serious
+     - The group flags are the macro enables registered at the read edge
+       and qualified with ``macro_read``, so a write edge never opens a
+       read register gate and each read opens exactly its two groups.
+     - every bench run (writes fill the free cycle after each group of
+       reads); ``fme_gate_tb``
+   * - P3
+     - An output buffer gate closed in a cycle where a plane of a row
+       must load, or open while its entry waits for the write port: a row
+       start while the previous row's ``D`` plane is still at stage 3 in
+       the other entry, a write port stalled with both entries full, a
+       switch of channel between strips.
+     - serious
+     - The enable of the gate of entry ``e`` and plane ``p`` is the former
+       load condition without its phase term, and each pixel keeps its
+       phase as its load enable. Every such cycle also opened the
+       interpolator's own gate, so the buffer loads in exactly the cycles
+       it did before.
+     - ``workload``, ``random`` with ``+stall``, ``short``,
+       ``early_strip``; ``fme_gate_tb``
+   * - P4
+     - A filter store gate closed in a cycle where the store must shift,
+       or open in a gap of ``ref_valid``, which corrupts the history of
+       rows ``r - 5`` to ``r - 1``.
+     - serious
+     - The enables are ``pixel_shift`` and ``sample_shift``, the former
+       load conditions, and the registers no longer carry an enable of
+       their own. A strip's first five rows produce no output, so whatever
+       the stores held from a previous strip, another channel or before a
+       reset is shifted out before the first write.
+     - ``random`` with ``+stall``, ``enable_pause``, ``core_reset``;
+       ``fme_gate_tb``
+   * - P5
+     - Units 0 to 3 share their shift enables, so synthesis could merge
+       their pixel gates into one cell behind 480 flops and their sample
+       gates into one behind 900, and lose the names that the gate
+       testbench and the power reports count.
+     - minor
+     - The gates are marked keep, and the synthesis script already keeps
+       every gate cell. The synthesized netlist holds all 29 gates under
+       their own names, with or without the mark.
+     - synthesis log, ``fme_gate_tb``
+   * - P6
+     - The new gates have no ``~rst_n`` term. At the start of a simulation
+       with ``rst_n`` low and no falling edge, their enables are unknown
+       until the first clock edges have cleared the control registers, and
+       the new gated clocks are unknown for those cycles.
+     - minor
+     - None needed. The registers behind these gates have no reset and
+       are unknown anyway, and no output depends on them before their
+       first load after reset.
+     - ``scripts/reset_x.sh``; ``core_reset``, ``core_reset_short``
+   * - P7
+     - In scan capture, a state that the design never reaches (a write
+       flag of stage 1 without its valid flag) opens a buffer gate where
+       the interpolator's gate stayed closed, so the capture differs from
+       the former netlist in that state.
+     - minor
+     - None needed, because the patterns are generated from the netlist
+       and no functional state is affected. Every new gate is open during
+       shift through ``scan_en``.
+     - ``scripts/scan_flush.sh`` for shift; capture is checked by no
+       test

@@ -90,15 +90,23 @@ Word ``w`` of row ``y`` of channel ``ch`` in plane ``p`` is stored in macro
      - ``D``
 
 A nine-pixel row starting at window column ``c`` lies in words
-``w0 = c div 8`` and ``w1 = (w0 + 1) mod 6``, which are in two different
-column groups. One read of all twelve macros therefore returns any nine-pixel
-row of all four planes. The aligner of each plane takes the 16 pixels of
-``w0`` and ``w1`` and keeps pixels ``c mod 8`` to ``c mod 8 + 8``.
+``w0 = c div 8`` and ``w1 = (w0 + 1) mod 6``, which are in column groups
+``w0 mod 3`` and ``w1 mod 3``. A read enables the eight macros of these two
+groups and leaves the four of the third group idle, and it returns the
+nine-pixel row of all four planes. The aligner of each plane takes the 16
+pixels of ``w0`` and ``w1`` and keeps pixels ``c mod 8`` to ``c mod 8 + 8``.
+
+An idle macro keeps its last read word on ``A_DOUT``, and before its first
+read that word is unknown. The read registers of a column group therefore
+load only in the cycle after the group was read, and the aligner selects
+its two groups with the same decode of ``c div 8`` as the read. A word of
+the idle group never reaches an aligned register.
 
 A write stores one output row of a strip, 16 pixels of each plane, as words
 ``2 (n mod 3)`` and ``2 (n mod 3) + 1``. These lie in two column groups, so a
-write uses eight macros. A read uses all twelve, so in any cycle the store
-either reads or writes.
+write also uses eight macros. With three groups, the two of a read and the
+two of a write always have one in common, so in any cycle the store either
+reads or writes.
 
 Bit masks are tied high, BIST inputs low and ``A_DLY`` high on every macro.
 
@@ -455,9 +463,68 @@ outcome:
 Every flop is a scan flop. There are eight chains: chain 0 holds the apb_clk
 domain and chains 1 to 7 the core_clk domain, so no chain mixes clocks and
 none needs a lockup latch. Chains are stitched in placement order and none
-ends on the first stage of a synchronizer. Clock gates (``sg13g2_slgcp_1``)
-take ``scan_en`` on their test input. The gated groups are each lane, the
-interpolator, the read registers and the configuration registers.
+ends on the first stage of a synchronizer.
+
+Clock gates
+~~~~~~~~~~~
+
+Registers that do not load every cycle sit behind clock gates
+(``sg13g2_slgcp_1``). A gate is open in every cycle in which one of its
+registers loads, and the gates of the filter stores, the output buffer and
+the read registers are open in exactly those cycles. Every gate takes the
+ungated clock, so no gate sits behind another. Every gate takes ``scan_en``
+on its test input and is open during scan shift.
+
+The gates of the lanes, of the interpolator's pipeline and of the
+configuration registers are also open while ``rst_n`` is asserted, because
+their registers are reset through the gated clock when the reset has no
+falling edge. The registers behind the other gates have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 28 20
+
+   * - instance
+     - enable
+     - registers
+     - open
+   * - ``g_lane[l].u_lane.u_clock_gate``
+     - ``lane_enable | ~rst_n``
+     - every register of the lane
+     - while the lane evaluates a candidate
+   * - ``u_interp.u_clock_gate``
+     - ``active | ~rst_n``
+     - interpolator registers not listed below
+     - while a row is filtered or written
+   * - ``u_interp.g_unit[u].u_pixel_gate``
+     - ``pixel_shift``
+     - ``pixel_store`` of unit ``u``, 120 flops (80 in units 4 and 5)
+     - each phase of an input row that unit ``u`` filters
+   * - ``u_interp.g_unit[u].u_sample_gate``
+     - ``sample_shift``
+     - ``sample_store`` of unit ``u``, 225 flops (150 in units 4 and 5)
+     - the same phases two cycles later
+   * - ``u_interp.g_entry[e].g_plane[p].u_buffer_gate``
+     - ``stage_write[S] & (stage_entry[S] == e)``
+     - the 16 pixels of plane ``p`` in output entry ``e``, 128 flops
+     - the three phases that write plane ``p`` of a row into entry ``e``
+   * - ``u_window.u_read_gate``
+     - ``macro_read``
+     - column copies and ``rd_tag_f1``, 33 flops
+     - the cycle after every read edge of the macros
+   * - ``u_window.g_word[g].u_word_gate``
+     - ``macro_read & macro_group[g]``
+     - read registers of column group ``g``, 256 flops
+     - the cycle after a read of group ``g``
+   * - ``u_cfg.u_clock_gate``
+     - ``access & held_write | ~rst_n``
+     - ``CTRL``, ``WIDTH`` and ``LAMBDA``
+     - a register write
+
+Plane ``p`` is written at stage ``S`` of the interpolator pipeline: ``I`` at
+stage 0, ``V`` at 1, ``H`` at 2 and ``D`` at 3. Within an open buffer gate
+each pixel loads only in the phase that computes it. ``macro_group`` holds
+the column groups enabled at the last edge of the macros.
 
 Pipeline
 --------

@@ -181,6 +181,8 @@ module fme_interp (
     logic [4:0][14:0]   sample_store [DEPTH];
     logic               pixel_shift;
     logic               sample_shift;
+    logic               pixel_clk;
+    logic               sample_clk;
 
     logic signed [10:0] half_outer;
     logic signed [9:0]  half_inner;
@@ -226,13 +228,19 @@ module fme_interp (
     // holds the columns of the phase at hand and needs no read select.
     assign pixel_shift = valid_0 & ((u < 4) | (phase_0 != 2'd2));
 
-    always_ff @(posedge gated_clk) begin
-      if (pixel_shift) begin
-        for (int i = 0; i < DEPTH - 1; i++) begin
-          pixel_store[i] <= pixel_store[i + 1];
-        end
-        pixel_store[DEPTH - 1] <= {horizontal[2], pixel_store[0][4:1]};
+    // Units 0 to 3 share their enables, so their gates are kept apart.
+    (* keep *) fme_clock_gate u_pixel_gate (
+      .clk         (clk),
+      .enable      (pixel_shift),
+      .test_enable (scan_en),
+      .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      for (int i = 0; i < DEPTH - 1; i++) begin
+        pixel_store[i] <= pixel_store[i + 1];
       end
+      pixel_store[DEPTH - 1] <= {horizontal[2], pixel_store[0][4:1]};
     end
 
     // b1 and V sums
@@ -245,13 +253,18 @@ module fme_interp (
     // b1 history
     assign sample_shift = valid_2 & ((u < 4) | (phase_2 != 2'd2));
 
-    always_ff @(posedge gated_clk) begin
-      if (sample_shift) begin
-        for (int i = 0; i < DEPTH - 1; i++) begin
-          sample_store[i] <= sample_store[i + 1];
-        end
-        sample_store[DEPTH - 1] <= {sample, sample_store[0][4:1]};
+    (* keep *) fme_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (sample_shift),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      for (int i = 0; i < DEPTH - 1; i++) begin
+        sample_store[i] <= sample_store[i + 1];
       end
+      sample_store[DEPTH - 1] <= {sample, sample_store[0][4:1]};
     end
 
     // j1 partial sums
@@ -279,7 +292,7 @@ module fme_interp (
   logic [3:0]      stage_write;
   logic [3:0][1:0] stage_phase;
   logic [3:0]      stage_entry;
-  logic [7:0]      buffer_pixel [2][4][16];
+  logic [511:0]    entry_data   [2];
   logic [1:0]      entry_chan   [2];
   logic [1:0]      entry_slot   [2];
   logic [4:0]      entry_row    [2];
@@ -291,15 +304,27 @@ module fme_interp (
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     for (genvar p = 0; p < 4; p++) begin : g_plane
-      for (genvar x = 0; x < 16; x++) begin : g_pixel
-        localparam int S = (p == 1) ? 2 : (p == 2) ? 1 : p;  // I at stage 0, V at 1, H at 2, D at 3
+      localparam int S = (p == 1) ? 2 : (p == 2) ? 1 : p;  // I at stage 0, V at 1, H at 2, D at 3
 
-        always_ff @(posedge gated_clk) begin
-          if (stage_write[S] && stage_phase[S] == 2'(x / UNITS) && stage_entry[S] == 1'(e)) begin
-            buffer_pixel[e][p][x] <= plane_pixel[p][x % UNITS];
+      logic             buffer_clk;
+      logic [15:0][7:0] buffer_pixel;
+
+      fme_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (stage_write[S] & (stage_entry[S] == 1'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+      );
+
+      always_ff @(posedge buffer_clk) begin
+        for (int x = 0; x < 16; x++) begin
+          if (stage_phase[S] == 2'(x / UNITS)) begin
+            buffer_pixel[x] <= plane_pixel[p][x % UNITS];
           end
         end
       end
+
+      assign entry_data[e][128 * p +: 128] = buffer_pixel;
     end
   end
 
@@ -339,12 +364,6 @@ module fme_interp (
   assign wr_row     = entry_row[read_pointer];
   assign wr_last    = entry_last[read_pointer];
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int x = 0; x < 16; x++) begin
-        wr_data[128 * p + 8 * x +: 8] = buffer_pixel[read_pointer][p][x];
-      end
-    end
-  end
+  assign wr_data = entry_data[read_pointer];
 
 endmodule

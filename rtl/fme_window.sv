@@ -30,6 +30,7 @@ module fme_window (
 
   logic [2:0] first_word;
   logic       first_high;
+  logic [2:0] read_group;  // groups of words w0 and w1
   logic [2:0] read_high;   // address bit w div 3 per column group
   logic [2:0] write_hit;
   logic [2:0] write_high;
@@ -37,6 +38,16 @@ module fme_window (
 
   assign first_word = rd_col[5:3];
   assign first_high = (first_word >= 3'd3);
+
+  // A read enables only the groups of w0 and w1. The decode is the
+  // aligner's, so the aligner never selects a word of the idle group.
+  always_comb begin
+    case (first_word)
+      3'd1, 3'd4: read_group = 3'b110;
+      3'd2, 3'd5: read_group = 3'b101;
+      default:    read_group = 3'b011;
+    endcase
+  end
 
   // The second word of a row wraps from group 2 into group 0, which then
   // holds the other half of the address range.
@@ -77,7 +88,7 @@ module fme_window (
       group_enable <= '0;
       group_write  <= '0;
     end else begin
-      group_enable <= {3{rd_issue}} | ({3{wr_accept}} & write_hit);
+      group_enable <= ({3{rd_issue}} & read_group) | ({3{wr_accept}} & write_hit);
       group_write  <= {3{wr_accept}} & write_hit;
     end
   end
@@ -117,6 +128,7 @@ module fme_window (
 
   logic       access_read;  // F0 holds a read
   logic       macro_read;   // macros clocked a read at the last edge
+  logic [2:0] macro_group;  // groups enabled at the last edge
   logic [8:0] access_tag;
   logic [5:0] access_col;
   logic [8:0] macro_tag;
@@ -127,10 +139,12 @@ module fme_window (
     if (!rst_n) begin
       access_read <= 1'b0;
       macro_read  <= 1'b0;
+      macro_group <= '0;
       rd_valid    <= 1'b0;
     end else begin
       access_read <= rd_issue;
       macro_read  <= access_read;
+      macro_group <= group_enable;
       rd_valid    <= macro_read;
     end
   end
@@ -159,14 +173,36 @@ module fme_window (
 
   always_ff @(posedge read_clk) begin
     for (int p = 0; p < 4; p++) begin
-      for (int g = 0; g < 3; g++) begin
-        rd_data[(3 * p + g) * 64 +: 64] <= macro_data[p][g];
-      end
       column_copies[6 * p +: 6] <= macro_col;
     end
     rd_tag_f1 <= macro_tag;
   end
 
   assign rd_col_f1 = column_copies;
+
+  // Read data per column group
+  // An idle group's macros keep driving their last word, so its registers
+  // stay closed and hold an older word that the aligner does not select.
+  for (genvar g = 0; g < 3; g++) begin : g_word
+    logic             word_clk;
+    logic [3:0][63:0] read_word;
+
+    fme_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (macro_read & macro_group[g]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      for (int p = 0; p < 4; p++) begin
+        read_word[p] <= macro_data[p][g];
+      end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_plane
+      assign rd_data[(3 * p + g) * 64 +: 64] = read_word[p];
+    end
+  end
 
 endmodule
