@@ -60,7 +60,7 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb
-cts: $(BUILD_DIR)/cts.odb
+cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/reports/tree_power.txt
 route: $(BUILD_DIR)/routed.odb
 repair: $(BUILD_DIR)/retouched.odb
 final: $(BUILD_DIR)/final.odb
@@ -91,7 +91,13 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/pdn.odb $(INPUTS)/place.sha
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(INPUTS)/cts.sha
 	$(OPENROAD) -exit flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(INPUTS)/route.sha
+# Power of the tree alone, judged at this stage before any routing.
+$(BUILD_DIR)/reports/tree_power.txt: $(BUILD_DIR)/cts.odb scripts/tree_power.tcl
+	DB=$< REPORT=$@.new $(OPENROAD) -exit scripts/tree_power.tcl 2>&1 | tee $(LOGS)/tree_power.log
+	grep -q '^tree cells' $@.new
+	mv $@.new $@
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(INPUTS)/route.sha | $(BUILD_DIR)/reports/tree_power.txt
 	$(OPENROAD) -exit flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb $(INPUTS)/extract.sha

@@ -31,14 +31,22 @@ puts "macro clock pins taken off [$root_net getName]: [llength $macro_clock_pins
 # The kit limits every net to a fanout of eight, clock nets too, so leaf
 # clusters hold at most eight sinks.
 # Clock nets run on Metal3 to Metal5, and the tree is sized for Metal4.
+# The branches keep sg13g2_buf_16, for which the builder balances its
+# levels. A leaf drives at most eight registers over about 60 um, about
+# 40 fF, which sg13g2_buf_2 drives with a 0.1 ns edge at the typical corner,
+# so the leaves start at that size and are sized up below where they are
+# late. With sg13g2_buf_16 leaves the tree took 78 mW here against 39.
+# Dummy loads only balance the builder's own estimate, so none are added.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 foreach {corner scale} $corner_scales {
   set_wire_rc -corner $corner -clock -layer Metal4
 }
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_2 \
+  -dont_use_dummy_load \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -134,6 +142,74 @@ foreach inst [$block getInsts] {
   }
 }
 puts "registers moved from far branch nets: $moved"
+
+# FAR LEAVES
+# The builder also hangs some leaf buffers 350 to 900 um from the branch
+# buffer that feeds them, and those leaves came out 0.3 ns after the median
+# leaf, setting the register skew. Each leaf buffer more than 150 um from
+# its driver moves to the nearest net of its own tree, at the same depth,
+# that feeds other leaves, has a spare fanout and lies within 150 um or
+# half the present distance.
+proc tree_depth {net} {
+  set depth 0
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    incr depth
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $depth
+}
+
+set feeder_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [drives_buffers $net]} {
+    lappend feeder_nets [list $net [tree_root $net] [tree_depth $net] {*}[$inst getLocation]]
+  }
+}
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [drives_buffers $output]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+    continue
+  }
+  set root [tree_root $net]
+  set depth [tree_depth $net]
+  set best "NULL"
+  set best_distance [expr {max($far_limit, (abs($x - $driver_x) + abs($y - $driver_y)) / 2)}]
+  foreach entry $feeder_nets {
+    lassign $entry candidate candidate_root candidate_depth candidate_x candidate_y
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$candidate_root eq $root && $candidate_depth == $depth && $candidate ne $net &&
+        $distance < $best_distance && [llength [$candidate getITerms]] < 9} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL"} {
+    $input disconnect
+    $input connect $best
+    incr moved_leaves
+  }
+}
+puts "leaf buffers moved from far branch nets: $moved_leaves"
 
 set ::clock_tree_built 1
 read_constraints $flow_dir/fme_func.sdc
@@ -309,6 +385,81 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# LEAF SIZES
+# The trunks load the branch nets that feed them, so the leaves are sized
+# once the macro branch is in place. Each leaf buffer is sized from the latest arrival at its registers against
+# the median over all leaves of the core clock: one size up when later than
+# the median by more than the band, one size down when earlier. A leaf whose
+# registers see an edge slower than 0.15 ns at the slow corner goes up one
+# size, to keep the typical corner's edges well under 150 ps.
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_band 0.05
+set leaf_slew_limit 0.15
+
+proc core_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::leaf_sizes [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [drives_buffers $net] ||
+        [[tree_root $net] getName] eq "apb_pclk"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+      }
+    }
+    if {[llength $pins]} {
+      lappend leaves $inst $pins
+    }
+  }
+  return $leaves
+}
+
+set leaves [core_leaves]
+for {set round 0} {$round < 4} {incr round} {
+  set latest {}
+  foreach {inst pins} $leaves {
+    set arrival 0.0
+    set slew 0.0
+    foreach pin $pins {
+      set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    lappend latest [list $inst $arrival $slew]
+  }
+  set sorted [lsort -real -index 1 $latest]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+  set up 0
+  set down 0
+  foreach entry $latest {
+    lassign $entry inst arrival slew
+    set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+    if {($arrival > $median + $leaf_band || $slew > $leaf_slew_limit) && $size < [llength $leaf_sizes] - 1} {
+      replace_cell [$inst getName] [lindex $leaf_sizes [incr size]]
+      incr up
+    } elseif {$arrival < $median - $leaf_band && $slew < $leaf_slew_limit - 0.03 && $size > 0} {
+      replace_cell [$inst getName] [lindex $leaf_sizes [incr size -1]]
+      incr down
+    }
+  }
+  puts [format "leaf sizes, round %d: %d leaves, median %.3f ns, earliest %.3f ns, latest %.3f ns, %d up, %d down" \
+    $round [llength $latest] $median [lindex $sorted 0 1] [lindex $sorted end 1] $up $down]
+  if {$up + $down == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set counts {}
+foreach {inst pins} $leaves {
+  dict incr counts [[$inst getMaster] getName]
+}
+puts "leaf buffers: $counts"
 
 # PLACEMENT OF THE BRANCH
 detailed_placement

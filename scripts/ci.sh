@@ -95,6 +95,13 @@ power_breakdown_rejects_bad_table() {
     grep -q 'bad_instances.tsv:11: 5 fields' "$out/bad.err"
 }
 
+# The tree power report stops on a database that has no clock tree yet.
+tree_power_rejects_placement() {
+  DB=build/fme/placed.odb openroad -no_init -no_splash -exit scripts/tree_power.tcl >build/ci-tree-power.log 2>&1
+  local status=$?
+  grep -q 'TREE_POWER FAIL no clock tree cells' build/ci-tree-power.log && ((status != 0))
+}
+
 jobs=${NUM_CORES:-4}
 
 step "model self-tests" python3 tests/test_model.py
@@ -110,6 +117,7 @@ step "report excerpts reject a short report" excerpts_reject_short_report
 step "power breakdown" power_breakdown_tables
 step "power breakdown rejects a bad table" power_breakdown_rejects_bad_table
 step "flow through placement" make flow-ci
+step "tree power refuses a database without a tree" tree_power_rejects_placement
 step "signoff early" signoff run signoff/fme.toml --early build/fme/placed.odb \
   --out build/signoff/ci-early -j "$jobs"
 
