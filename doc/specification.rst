@@ -491,7 +491,8 @@ falling edge. The registers behind the other gates have no reset.
    * - ``g_lane[l].u_lane.u_clock_gate``
      - ``lane_enable | ~rst_n``
      - every register of the lane
-     - while the lane evaluates a candidate
+     - while a phase's read stream passes through the lane's pipeline,
+       also in a round in which the lane has no candidate
    * - ``u_interp.u_clock_gate``
      - ``active | ~rst_n``
      - interpolator registers not listed below

@@ -27,6 +27,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; functional mode holds both test inputs low"
 
+# Gate enables checked against the idle cycles of each gated unit
+[[extra_bench]]
+top = "fme_gate_tb"
+files = ["tb/fme_tb.sv", "tb/fme_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=same_channel", "+test=short", "+test=random +seed=1 +stall", "+test=core_reset",
+  "+test=directed"]
+
 # SYNTHESIS
 [[retimed]]
 registers = ["g_lane[0].u_lane.candidate_mx[8]", "g_lane[0].u_lane.candidate_my[7]",
