@@ -3,8 +3,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 LANES ?= 3
+# Thread counts are pinned, since the placer's and the router's results
+# repeat only at a fixed count. The router and the repair after routing
+# take 7, which leaves the other cores to a sign-off run beside them.
 NUM_CORES ?= 4
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 7
 PYTHON_EXE ?= python3
 TIMING_DRIVEN ?= 1
 

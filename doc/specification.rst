@@ -561,9 +561,12 @@ Outline
 ~~~~~~~
 
 The planned size is about 76,000 synthesized cells at three lanes
-(75,426 to 76,346 in the syntheses so far), not the 32,000 first
-estimated. A lane takes about 9,100 cells, the interpolator about 16,300,
-the aligner 4,400 and the compare 3,000.
+(75,426 to 76,346 in the syntheses up to the first release), not the
+32,000 first estimated. A lane took about 9,100 cells, the interpolator
+about 16,300, the aligner 4,400 and the compare 3,000. The clock gates and
+the window's read enables of the second release took the synthesis to
+74,826 cells, since each gate replaces the hold multiplexers of the
+registers behind it.
 
 The core was sized at RTL freeze from the scan netlist, whose flops are
 already scan flops, at 53% utilization and 1.6 to 1. With 1,307,143 um2 of

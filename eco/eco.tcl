@@ -95,6 +95,66 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# SLOW NETS LEFT
+# The repair left a few nets just over the limit: on the stepping of
+# 73f658a an sg13g2_a22oi_1, which the kit has in no stronger size, drove
+# 170 um of wire to one multiplexer input at 0.711 ns at the slow corner,
+# in both rounds. Each signal net that still has a pin over 0.66 ns gets
+# an sg13g2_buf_4 halfway between its driver and the centre of its loads,
+# driving all the loads. Held clock nets and nets with a port are left.
+set_max_transition 0.66 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slow_report [sta::redirect_string_end]
+set_max_transition 0.7 [current_design]
+set slow_nets {}
+foreach line [split $slow_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$pin eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+    continue
+  }
+  dict set slow_nets [$net getName] $net
+}
+set slow_buffers 0
+dict for {name net} $slow_nets {
+  set driver "NULL"
+  set loads {}
+  set load_x 0
+  set load_y 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      set driver_x $x
+      set driver_y $y
+    } else {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr load_x $x
+      incr load_y $y
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} {
+    continue
+  }
+  set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
+    -buffer_name slow_eco_ -net_name slow_eco_
+  incr slow_buffers
+}
+puts "slow nets over 0.66 ns given a buffer: $slow_buffers"
+
 # SETUP
 # Paths short of the margin are sized and buffered, with the same cells
 # barred as above. A weak gate that drives a long wire needs a buffer,

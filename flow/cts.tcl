@@ -53,6 +53,144 @@ clock_tree_synthesis \
   -distance_between_buffers 200 \
   -repair_clock_nets
 
+# SMALL GATED TREES
+# Below about 140 sinks the tree builder clusters no registers: behind each
+# of the filter and output buffer gates it hung one sg13g2_buf_16 per four
+# registers and drove all 16 or 32 of them from one root buffer, over the
+# kit's fanout limit of eight. Every gated tree of at most 300 registers is
+# built again here: the registers are split in halves along the longer
+# side of their box until each group holds at most eight, each group gets
+# an sg13g2_buf_2 at its centre, the leaves are grouped by eight the same
+# way under sg13g2_buf_8 buffers, and one sg13g2_buf_8 beside the gate
+# drives the top level. The gate feeds and leaf sizes below set the
+# arrival.
+set small_tree_limit 300
+
+proc split_groups {items limit} {
+  set count [llength $items]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set left_groups [expr {$groups / 2}]
+  set left_count [expr {int(round(double($count) * $left_groups / $groups))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$left_count - 1}]] $limit] \
+    [split_groups [lrange $sorted $left_count end] $limit]]
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+set gated_buffers 0
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc gated_buffer {master input_net} {
+  global block gated_buffers
+  set name "clkbuf_gated_$gated_buffers"
+  incr gated_buffers
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "clknet_gated_[expr {$gated_buffers - 1}]"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+set rebuilt_trees 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set sinks {}
+  set queue [list $gated_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" &&
+          [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend buffers $inst
+        lappend queue [$output getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $sinks] > $small_tree_limit} {
+    continue
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set level [lmap iterm $sinks {list $iterm {*}[[$iterm getInst] getLocation]}]
+  set master sg13g2_buf_2
+  set nodes {}
+  set leaf_count 0
+  while {1} {
+    set groups [split_groups $level 8]
+    set nodes {}
+    foreach group $groups {
+      set inst [gated_buffer $master $gated_net]
+      set net [[$inst findITerm X] getNet]
+      foreach item $group {
+        set load [lindex $item 0]
+        $load disconnect
+        $load connect $net
+      }
+      lassign [group_centre $group] x y
+      place_at $inst $x $y
+      lappend nodes [list [$inst findITerm A] $x $y]
+    }
+    if {$leaf_count == 0} {
+      set leaf_count [llength $nodes]
+    }
+    if {[llength $nodes] <= 8} {
+      break
+    }
+    set level $nodes
+    set master sg13g2_buf_8
+  }
+  set top [gated_buffer sg13g2_buf_8 $gated_net]
+  lassign [$gate getLocation] x y
+  place_at $top $x $y
+  foreach node $nodes {
+    [lindex $node 0] disconnect
+    [lindex $node 0] connect [[$top findITerm X] getNet]
+  }
+  incr rebuilt_trees
+  puts [format "gated tree of %s rebuilt: %d registers, %d leaves, %d buffers removed" [$gate getName] \
+    [llength $sinks] $leaf_count [llength $buffers]]
+}
+puts "small gated trees rebuilt: $rebuilt_trees"
+detailed_placement
+
 # FAR SINKS
 # The tree builder hangs a few registers straight on a branch net, up to
 # 800 um from its driver, and one such read register broke the clock slew
@@ -381,6 +519,147 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "macro trunk %s: branch %.3f ns, feed %s" $side $branch [$best_net getName]]
   }
   if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# GATE FEEDS
+# Each gate hangs where the builder put it on the ungated tree, and its
+# registers' mean arrival lay 0.25 ns before to 0.40 ns after the mean of
+# all core_clk registers: the lanes and the interpolator's pipeline early,
+# the small filter, buffer and read word trees late. With the macro branch
+# in place, each gate whose registers' mean lies more than 0.04 ns from the
+# mean of all registers, as it stood before this step, moves to the net of
+# the ungated tree, within 150 um and with a spare fanout, whose arrival
+# brings that mean nearest the target. On the placement of 73f658a, this
+# step and the leaf sizes left 328 registers more than 0.50 ns before the
+# latest at this stage, against 3,260 without it. A gate
+# more than 0.06 ns early that no later net can serve gets an sg13g2_buf_2
+# in front of its clock pin in each round instead, up to four, and then
+# stays where it is.
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_sdf* $master]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc ungated_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+proc core_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set gate_reach [expr {round(150 * $dbu)}]
+set gate_band 0.04
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set pins [gate_registers $inst]
+    if {[llength $pins] && [[tree_root [[$inst findITerm CLK] getNet]] getName] ne "apb_pclk"} {
+      lappend gates $inst $pins
+    }
+  }
+}
+set gate_pads {}
+set target [core_register_mean]
+for {set round 0} {$round < 4} {incr round} {
+  set feeds {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_macro_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match clkbuf_gate_pad_* [$inst getName]] ||
+        ![ungated_net $net]} {
+      continue
+    }
+    lappend feeds [list $net [get_property [get_pins "[$inst getName]/X"] arrival_max_rise] {*}[$inst getLocation]]
+  }
+  set moved 0
+  set padded 0
+  foreach {gate pins} $gates {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set error [expr {$mean - $target}]
+    if {abs($error) <= $gate_band} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set current [$clock_pin getNet]
+    set input [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+    set want [expr {$input - $error}]
+    lassign [$gate getLocation] x y
+    set best "NULL"
+    set best_cost [expr {abs($error) - 0.02}]
+    foreach feed $feeds {
+      lassign $feed net arrival feed_x feed_y
+      if {$net eq $current || [llength [$net getITerms]] >= 9 ||
+          abs($x - $feed_x) + abs($y - $feed_y) > $gate_reach} {
+        continue
+      }
+      set cost [expr {abs($arrival - $want)}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {[dict exists $gate_pads [$gate getName]]} {
+      set best "NULL"
+    }
+    if {$best ne "NULL"} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+      puts [format "  gate %s: registers %.3f ns against %.3f ns, clock pin moves from %s to %s" [$gate getName] \
+        $mean $target [$current getName] [$best getName]]
+    } elseif {$error < -0.06 && (![dict exists $gate_pads [$gate getName]] || [dict get $gate_pads [$gate getName]] < 4)} {
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 \
+        -load_pins [list [get_pins "[$gate getName]/CLK"]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_gate_pad_ \
+        -net_name clknet_gate_pad_]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      dict incr gate_pads [$gate getName]
+      incr padded
+      puts [format "  gate %s: registers %.3f ns against %.3f ns, padded" [$gate getName] $mean $target]
+    }
+  }
+  puts [format "gate feeds, round %d: register mean %.3f ns, %d gates moved, %d padded" $round $target $moved $padded]
+  if {$moved + $padded == 0} {
     break
   }
   estimate_parasitics -placement

@@ -386,6 +386,40 @@ proc refeed_late_leaves {late branches mean} {
 
 }
 
+# A far register with no leaf in reach gets a buffer of its own beside it,
+# fed from the net that drives the nearest leaf buffer of its tree within
+# 300 um, where that net has a spare fanout, so that it is clocked at leaf
+# depth. The buffer beside the branch's driver is the last resort: on the
+# routed database of the first tree with small gated trees rebuilt, one
+# port register of the macroblock buffer hung on a delay net near the
+# root, got such a buffer 104 um away, and was clocked 0.93 ns before the
+# mean.
+set feed_reach [expr {300 * $dbu}]
+proc leaf_feed {clock_pin} {
+  upvar #0 leaves leaves
+  set root [clock_root [$clock_pin getNet]]
+  lassign [[$clock_pin getInst] getLocation] x y
+  set best "NULL"
+  set best_distance $::feed_reach
+  dict for {candidate entry} $leaves {
+    lassign $entry candidate_root candidate_x candidate_y candidate_arrival
+    if {$candidate_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set feed [[[clock_driver $candidate] findITerm A] getNet]
+    if {[llength [$feed getITerms]] >= 9} {
+      continue
+    }
+    set best $feed
+    set best_distance $distance
+  }
+  return $best
+}
+
 # Every figure is read before the first change, since a pin moved on or
 # off a net drops that net's extracted parasitics for the rest of the
 # session. In the fourth route, read registers moved off a branch net left
@@ -454,6 +488,7 @@ proc repair_clock_pins {round outlier} {
   set done {}
   set far_moved 0
   set far_buffers 0
+  set feed_buffers 0
   foreach {iterm distance} $far {
     set inst [$iterm getInst]
     set driver [clock_driver [$iterm getNet]]
@@ -463,6 +498,19 @@ proc repair_clock_pins {round outlier} {
       incr far_moved
       continue
     }
+    set feed [leaf_feed $iterm]
+    if {$feed ne "NULL"} {
+      lassign [$inst getLocation] x y
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [dict get $::sta_pins $iterm]] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name clock_local_ -net_name clock_local_]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $feed
+      puts [format "  far register %s: own buffer fed from %s" [$inst getName] [$feed getName]]
+      incr feed_buffers
+      continue
+    }
     lassign [$driver getLocation] x y
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [dict get $::sta_pins $iterm]] \
       -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name clock_local_ -net_name clock_local_]]
@@ -470,17 +518,44 @@ proc repair_clock_pins {round outlier} {
     incr far_buffers
   }
   puts "far registers moved to leaf nets: $far_moved"
+  puts "far registers given a buffer fed at leaf depth: $feed_buffers"
   puts "far registers given a buffer beside their branch's driver: $far_buffers"
 
-  # Then slow clock edges.
+  # Then slow clock edges. A leaf driven by an sg13g2_buf_2, _4 or _8 goes
+  # up one size for all of its registers at once. On the routed database
+  # of the first tree sized for its loads, this step gave 240 registers an
+  # sg13g2_buf_8 each on their leaf nets, whose input pins loaded the
+  # sg13g2_buf_2 leaves so much that the register left on one of them saw
+  # a 195 ps edge at the typical corner, over the 150 ps of the clock slew
+  # limit.
   set slow_moved 0
   set local_buffers 0
+  set sized_leaves {}
+  set leaf_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   foreach {pin slew} $slow {
     set iterm [sta::sta_to_db_pin $pin]
     if {[dict exists $done $iterm]} {
       continue
     }
     set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set driver [clock_driver $net]
+    if {$driver ne "NULL" && ![drives_buffers $net] && ![string match clock_local_* [$driver getName]] &&
+        ![string match clk_macro_* [$driver getName]]} {
+      set step [lsearch -exact $leaf_steps [[$driver getMaster] getName]]
+      if {[dict exists $sized_leaves $net]} {
+        dict set done $iterm 1
+        continue
+      }
+      if {$step >= 0 && $step < 3} {
+        puts [format "  slow clock edge at %s: %.3f ns on %s, leaf %s sized to %s" [$inst getName] $slew \
+          [$net getName] [$driver getName] [lindex $leaf_steps [expr {$step + 1}]]]
+        replace_cell [$driver getName] [lindex $leaf_steps [expr {$step + 1}]]
+        dict set sized_leaves $net 1
+        dict set done $iterm 1
+        continue
+      }
+    }
     puts [format "  slow clock edge at %s: %.3f ns on %s" [$inst getName] $slew [[$iterm getNet] getName]]
     dict set done $iterm 1
     if {[dict exists $arrivals $iterm] && [move_to_leaf $iterm [expr {$mean - 0.03}] 0.12] ne "NULL"} {
@@ -495,6 +570,7 @@ proc repair_clock_pins {round outlier} {
   }
   puts "registers with a slow clock edge moved to leaf nets: $slow_moved"
   puts "registers given a clock buffer of their own: $local_buffers"
+  puts "leaves sized up for slow clock edges: [dict size $sized_leaves]"
 
   refeed_late_leaves $late $branches $mean
 

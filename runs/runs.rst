@@ -220,3 +220,21 @@ Runs
      - 0 (router); pass (sign-off drc, with and without the extra rules)
      - 1,634,190 standard cells (sign-off)
      - release.rst
+   * - power attempt 1: the tree of 73f658a on release 1.0's design and placement
+     - final database; sign-off power and clocks only: clocks FAIL
+     - +0.098 (flow)
+     - 0
+     - +0.022 (flow)
+     - not read
+     - not run
+     - 1,599,391 standard cells (flow)
+     - power_attempts.rst
+   * - power attempt 2, 73f658a (clock gates, window reads, tree)
+     - GDS, whole sign-off of both levels: SIGNOFF FAIL (electrical, clocks, rebuilt, goals)
+     - +0.189 (sign-off)
+     - 0
+     - +0.033 (fast)
+     - not read
+     - pass (sign-off drc)
+     - 1,575,857 standard cells (sign-off 1.5759e6)
+     - power_attempts.rst
