@@ -388,14 +388,16 @@ proc refeed_late_leaves {late branches mean} {
 
 # A far register with no leaf in reach gets a buffer of its own beside it,
 # fed from the net that drives the nearest leaf buffer of its tree within
-# 300 um, where that net has a spare fanout, so that it is clocked at leaf
-# depth. The buffer beside the branch's driver is the last resort: on the
-# routed database of the first tree with small gated trees rebuilt, one
-# port register of the macroblock buffer hung on a delay net near the
-# root, got such a buffer 104 um away, and was clocked 0.93 ns before the
-# mean.
+# 300 um whose arrival lies within 0.12 ns of the target, where that net
+# has a spare fanout, so that it is clocked like that leaf. The buffer
+# beside the branch's driver is the last resort: on the routed database
+# of the first tree with small gated trees rebuilt, one port register of
+# the macroblock buffer hung on a delay net near the root, got such a
+# buffer 104 um away, and was clocked 0.93 ns before the mean. Fed from
+# the nearest leaf's net whatever its arrival, four such registers came
+# out 1.2 to 1.4 ns before the mean.
 set feed_reach [expr {300 * $dbu}]
-proc leaf_feed {clock_pin} {
+proc leaf_feed {clock_pin target} {
   upvar #0 leaves leaves
   set root [clock_root [$clock_pin getNet]]
   lassign [[$clock_pin getInst] getLocation] x y
@@ -403,7 +405,7 @@ proc leaf_feed {clock_pin} {
   set best_distance $::feed_reach
   dict for {candidate entry} $leaves {
     lassign $entry candidate_root candidate_x candidate_y candidate_arrival
-    if {$candidate_root ne $root} {
+    if {$candidate_root ne $root || abs($candidate_arrival - $target) > 0.12} {
       continue
     }
     set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
@@ -498,7 +500,7 @@ proc repair_clock_pins {round outlier} {
       incr far_moved
       continue
     }
-    set feed [leaf_feed $iterm]
+    set feed [leaf_feed $iterm [expr {$mean - 0.03}]]
     if {$feed ne "NULL"} {
       lassign [$inst getLocation] x y
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [dict get $::sta_pins $iterm]] \
