@@ -395,14 +395,15 @@ proc refeed_late_leaves {late branches mean} {
 # the macroblock buffer hung on a delay net near the root, got such a
 # buffer 104 um away, and was clocked 0.93 ns before the mean. Fed from
 # the nearest leaf's net whatever its arrival, four such registers came
-# out 1.2 to 1.4 ns before the mean.
-set feed_reach [expr {300 * $dbu}]
-proc leaf_feed {clock_pin target} {
+# out 1.2 to 1.4 ns before the mean. With that bound, 12 of 21 such
+# registers found no leaf within 300 um, so the search goes on to 800 um
+# before the last resort.
+proc leaf_feed {clock_pin target reach} {
   upvar #0 leaves leaves
   set root [clock_root [$clock_pin getNet]]
   lassign [[$clock_pin getInst] getLocation] x y
   set best "NULL"
-  set best_distance $::feed_reach
+  set best_distance [expr {$reach * $::dbu}]
   dict for {candidate entry} $leaves {
     lassign $entry candidate_root candidate_x candidate_y candidate_arrival
     if {$candidate_root ne $root || abs($candidate_arrival - $target) > 0.12} {
@@ -500,7 +501,10 @@ proc repair_clock_pins {round outlier} {
       incr far_moved
       continue
     }
-    set feed [leaf_feed $iterm [expr {$mean - 0.03}]]
+    set feed [leaf_feed $iterm [expr {$mean - 0.03}] 300]
+    if {$feed eq "NULL"} {
+      set feed [leaf_feed $iterm [expr {$mean - 0.03}] 800]
+    }
     if {$feed ne "NULL"} {
       lassign [$inst getLocation] x y
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [dict get $::sta_pins $iterm]] \
@@ -615,8 +619,28 @@ proc repair_clock_pins {round outlier} {
   }
   set padded_leaves 0
   set padded_registers 0
+  set refed_locals 0
   dict for {net pins} $early {
     set driver [clock_driver $net]
+    # A register's own buffer that is still early moves its input to the
+    # net of a leaf near the target arrival, as for a far register above.
+    if {$driver ne "NULL" && [string match clock_local_* [$driver getName]] && [llength $pins] == 1} {
+      set feed [leaf_feed [lindex $pins 0] [expr {$mean - 0.03}] 800]
+      set input [$driver findITerm A]
+      if {$feed ne "NULL" && $feed ne [$input getNet]} {
+        foreach changed_net [list [$input getNet] $feed] {
+          if {[$changed_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed_net getWire]
+          }
+        }
+        $input disconnect
+        $input connect $feed
+        puts [format "  early register %s: %.3f ns behind %s, which is now fed from %s" \
+          [[[lindex $pins 0] getInst] getName] [dict get $arrivals [lindex $pins 0]] [$driver getName] [$feed getName]]
+        incr refed_locals
+      }
+      continue
+    }
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] ||
         [string match clock_local_* [$driver getName]]} {
       continue
@@ -646,6 +670,7 @@ proc repair_clock_pins {round outlier} {
     }
   }
   puts "early leaves padded: $padded_leaves, early registers padded: $padded_registers"
+  puts "early registers' own buffers fed again: $refed_locals"
   return $mean
 }
 
