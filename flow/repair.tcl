@@ -396,8 +396,9 @@ proc refeed_late_leaves {late branches mean} {
 # buffer 104 um away, and was clocked 0.93 ns before the mean. Fed from
 # the nearest leaf's net whatever its arrival, four such registers came
 # out 1.2 to 1.4 ns before the mean. With that bound, 12 of 21 such
-# registers found no leaf within 300 um, so the search goes on to 800 um
-# before the last resort.
+# registers found no leaf within 300 um, so the search goes on to 800 um,
+# and 8 found none with a spare fanout on its feeding net even there, so a
+# leaf net with a spare fanout, one buffer delay early, also serves.
 proc leaf_feed {clock_pin target reach} {
   upvar #0 leaves leaves
   set root [clock_root [$clock_pin getNet]]
@@ -419,6 +420,24 @@ proc leaf_feed {clock_pin target reach} {
     }
     set best $feed
     set best_distance $distance
+  }
+  if {$best ne "NULL"} {
+    return $best
+  }
+  # Failing that, a leaf net with a spare fanout, about one buffer delay
+  # earlier than the target.
+  set best_distance [expr {$reach * $::dbu}]
+  dict for {candidate entry} $leaves {
+    lassign $entry candidate_root candidate_x candidate_y candidate_arrival
+    if {$candidate_root ne $root || abs($candidate_arrival + 0.08 - $target) > 0.12 ||
+        [llength [$candidate getITerms]] >= 9} {
+      continue
+    }
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
   }
   return $best
 }
