@@ -388,8 +388,9 @@ proc refeed_late_leaves {late branches mean} {
 
 # A far register with no leaf in reach gets a buffer of its own beside it,
 # fed from the net that drives the nearest leaf buffer of its tree within
-# 300 um whose arrival lies within 0.12 ns of the target, where that net
-# has a spare fanout, so that it is clocked like that leaf. The buffer
+# 300 um whose arrival lies between 0.15 ns before the mean and 0.10 ns
+# before the latest register, where that net has a spare fanout, so that
+# it is clocked like that leaf. The buffer
 # beside the branch's driver is the last resort: on the routed database
 # of the first tree with small gated trees rebuilt, one port register of
 # the macroblock buffer hung on a delay net near the root, got such a
@@ -398,8 +399,11 @@ proc refeed_late_leaves {late branches mean} {
 # out 1.2 to 1.4 ns before the mean. With that bound, 12 of 21 such
 # registers found no leaf within 300 um, so the search goes on to 800 um,
 # and 8 found none with a spare fanout on its feeding net even there, so a
-# leaf net with a spare fanout, one buffer delay early, also serves.
-proc leaf_feed {clock_pin target reach} {
+# leaf net with a spare fanout, one buffer delay early, also serves. A
+# window around the mean alone found no leaf for 8 of them either, since
+# the ungated tree's leaves, which such registers hang on, arrive after
+# the mean of all registers.
+proc leaf_feed {clock_pin low high reach} {
   upvar #0 leaves leaves
   set root [clock_root [$clock_pin getNet]]
   lassign [[$clock_pin getInst] getLocation] x y
@@ -407,7 +411,7 @@ proc leaf_feed {clock_pin target reach} {
   set best_distance [expr {$reach * $::dbu}]
   dict for {candidate entry} $leaves {
     lassign $entry candidate_root candidate_x candidate_y candidate_arrival
-    if {$candidate_root ne $root || abs($candidate_arrival - $target) > 0.12} {
+    if {$candidate_root ne $root || $candidate_arrival < $low || $candidate_arrival > $high} {
       continue
     }
     set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
@@ -429,7 +433,7 @@ proc leaf_feed {clock_pin target reach} {
   set best_distance [expr {$reach * $::dbu}]
   dict for {candidate entry} $leaves {
     lassign $entry candidate_root candidate_x candidate_y candidate_arrival
-    if {$candidate_root ne $root || abs($candidate_arrival + 0.08 - $target) > 0.12 ||
+    if {$candidate_root ne $root || $candidate_arrival + 0.08 < $low || $candidate_arrival + 0.08 > $high ||
         [llength [$candidate getITerms]] >= 9} {
       continue
     }
@@ -520,9 +524,10 @@ proc repair_clock_pins {round outlier} {
       incr far_moved
       continue
     }
-    set feed [leaf_feed $iterm [expr {$mean - 0.03}] 300]
+    set window [list [expr {$mean - 0.15}] [expr {[lindex $sorted end] - 0.10}]]
+    set feed [leaf_feed $iterm {*}$window 300]
     if {$feed eq "NULL"} {
-      set feed [leaf_feed $iterm [expr {$mean - 0.03}] 800]
+      set feed [leaf_feed $iterm {*}$window 800]
     }
     if {$feed ne "NULL"} {
       lassign [$inst getLocation] x y
@@ -644,7 +649,7 @@ proc repair_clock_pins {round outlier} {
     # A register's own buffer that is still early moves its input to the
     # net of a leaf near the target arrival, as for a far register above.
     if {$driver ne "NULL" && [string match clock_local_* [$driver getName]] && [llength $pins] == 1} {
-      set feed [leaf_feed [lindex $pins 0] [expr {$mean - 0.03}] 800]
+      set feed [leaf_feed [lindex $pins 0] [expr {$mean - 0.15}] [expr {$latest - 0.10}] 800]
       set input [$driver findITerm A]
       if {$feed ne "NULL" && $feed ne [$input getNet]} {
         foreach changed_net [list [$input getNet] $feed] {
