@@ -24,11 +24,11 @@ Power by kind
 ==============  ===========  =========  =========  =========
 Kind (mW)       Release 1.0  Attempt 1  Attempt 2  Attempt 3
 ==============  ===========  =========  =========  =========
-Clock network        65.418     49.382     45.487    pending
-Registers            57.341     56.752     50.045    pending
-Macros               44.103     44.103     23.607    pending
-Logic                24.482     24.338     22.788    pending
-Total               191.345    174.575    141.927    pending
+Clock network        65.418     49.382     45.487     36.388
+Registers            57.341     56.752     50.045     50.019
+Macros               44.103     44.103     23.607     23.607
+Logic                24.482     24.338     22.788     22.711
+Total               191.345    174.575    141.927    132.725
 ==============  ===========  =========  =========  =========
 
 Attempt 1: the tree alone
@@ -116,3 +116,144 @@ What limits it
      the one with the 194.54 ps edge. Of the 48 registers more than
      0.45 ns before the latest, most hang behind such per-register
      buffers.
+
+Attempt 3: the tree and the repair for the gated design
+-------------------------------------------------------
+
+What changed
+   Commit 5cdf1b1: attempt 2's RTL; the tree step rebuilds every gated
+   tree of at most 300 registers under the kit's fanout of eight and
+   feeds each gate from the ungated tree where its registers meet the
+   mean (208d149); the repair after routing sizes up slow leaves instead
+   of giving each register a buffer (208d149), and clocks a far register
+   through a buffer of its own fed from a leaf's net whose arrival lies
+   between 0.15 ns before the mean and 0.10 ns before the latest register
+   (cd7ffae, bd22cbf, 5cdf1b1); the stepping's ECO buffers the nets it
+   leaves over 0.66 ns. Built from attempt 2's placed database (the same
+   placement inputs), the route and repair at 7 threads. The route stage
+   and all before it ran at 208d149's content; the three later commits
+   change only the repair after routing, whose two rounds ran again.
+
+Gating
+   As attempt 2 (same RTL).
+
+Figures
+   - Tree power at the tree stage 42.6 mW (2,425 cells, 64,299 um2)
+     against 48.1 mW for attempt 2's tree on the same placement.
+   - Sign-off power 132.7 mW: clock network 36.4 (1,065
+     ``sg13g2_buf_16`` against 1,649), registers 50.0, macros 23.6,
+     logic 22.7.
+   - Cell area 1,533,237 um2 (flow), against 1,575,857 and release 1.0's
+     1,630,456.
+   - Flow's final timing: setup +0.189 ns, hold +0.046 ns.
+   - Register skew 0.545 ns (FAIL, bar 0.50), from 2.618 to 3.163 ns,
+     mean insertion 2.888 ns, macro lead 0.499 ns. 13 registers lie more
+     than 0.50 ns before the latest and 143 more than 0.45 ns.
+   - Sign-off of the base, with the timing views of this build copied
+     into ``views/fme`` before the run so that ``rebuilt`` compares them
+     (``make signoff`` in a clone of 5cdf1b1 beside the project folder,
+     with the pending rows of the power goal removed): SIGNOFF PASS, 29
+     checks passed, ``drc`` (3,390 s) and ``lvs`` included; ``lock`` was
+     N/A, since that clone has no lock folder beside it; sign-off's
+     figures: power 132.72 mW, setup +0.189 ns, hold +0.046 ns, cell area
+     1.5332e6 um2. The mutants run left survivors 94, 95 and 106, as in
+     attempt 2. Of the own checks in the same run, scan flush, four-state
+     reset, floorplan targets, hold buffers and the ECO estimate passed,
+     and the clock tree check failed on the register skew above.
+   - Automotive stepping, built by ``make eco`` in the same run: 230
+     cells added and 233 resized in two rounds (0.48% and 0.02% of the
+     standard cells), 44 and 1 slow nets buffered by the ECO; own hold
+     buffer and scan flush checks passed. Its sign-off run had not ended when this record was written.
+
+What limits it
+   The early end is the read registers behind ``u_window.u_read_gate``
+   (2.618 to 2.649 ns) and the read words of column group 2 (from
+   2.696 ns), two small gated trees that the gate feeds left early; the
+   late end is the ungated tree's leaves under the window's and the
+   aligner's registers (3.147 to 3.149 ns) and one port register of the
+   macroblock buffer behind its own buffer (3.163 ns). The early tail
+   step gives each leaf more than 0.45 ns before the latest one
+   ``sg13g2_buf_4`` in front of its driver per round. At the start of the
+   second round the read gate's leaf ``clknet_gated_547`` stood at
+   2.503 to 2.508 ns against a floor of 2.710 ns; its one pad moved it
+   about 0.11 ns, to 2.62 ns in the final database, and no round
+   followed.
+
+Power by unit
+-------------
+
+The tables below are excerpts of ``scripts/power_breakdown.py``'s output
+(its "Power by unit and kind" table, in mW), run on each attempt's
+sign-off power table, final netlist and activity file, as in "Release
+1.0: power by kind and unit".
+
+Attempt 1:
+
+============  =============  =========  ======  ======  =======
+Unit          Clock network  Registers  Macros   Logic    Total
+============  =============  =========  ======  ======  =======
+g_lane[0]             3.670      6.050   0.000   3.707   13.426
+g_lane[1]             4.757      6.028   0.000   3.765   14.550
+g_lane[2]             6.019      6.117   0.000   3.647   15.782
+u_align               2.632      4.170   0.000   4.893   11.695
+u_apb                 0.081      0.088   0.000   0.001    0.170
+u_apb_reset           0.000      0.004   0.000   0.000    0.004
+u_cfg                 0.415      0.121   0.000   0.003    0.539
+u_compare             1.810      2.582   0.000   0.131    4.522
+u_core_reset          0.031      0.014   0.000   0.000    0.045
+u_interp             15.085     18.788   0.000   5.291   39.164
+u_mb_buf              0.672      1.082   1.526   0.824    4.104
+u_ref_in              0.218      0.561   0.000   0.171    0.949
+u_sched               0.889      1.771   0.000   0.040    2.699
+u_window              8.851      9.378  42.577   1.671   62.478
+top                   4.253      0.000   0.000   0.194    4.448
+Total                49.382     56.752  44.103  24.338  174.575
+============  =============  =========  ======  ======  =======
+
+
+Attempt 2:
+
+============  =============  =========  ======  ======  =======
+Unit          Clock network  Registers  Macros   Logic    Total
+============  =============  =========  ======  ======  =======
+g_lane[0]             3.372      6.021   0.000   3.961   13.354
+g_lane[1]             5.094      5.986   0.000   3.835   14.915
+g_lane[2]             2.862      6.063   0.000   3.521   12.446
+u_align               2.542      4.182   0.000   4.151   10.875
+u_apb                 0.091      0.088   0.000   0.002    0.181
+u_apb_reset           0.000      0.004   0.000   0.000    0.004
+u_cfg                 0.450      0.119   0.000   0.003    0.572
+u_compare             2.675      2.620   0.000   0.152    5.448
+u_core_reset          0.000      0.013   0.000   0.001    0.015
+u_interp             11.788     13.678   0.000   4.048   29.514
+u_mb_buf              0.882      1.093   1.528   0.869    4.371
+u_ref_in              0.243      0.562   0.000   0.200    1.005
+u_sched               1.452      1.792   0.000   0.048    3.292
+u_window              8.387      7.824  22.079   1.784   40.075
+top                   5.649      0.000   0.000   0.212    5.861
+Total                45.487     50.045  23.607  22.788  141.927
+============  =============  =========  ======  ======  =======
+
+Attempt 3:
+
+============  =============  =========  ======  ======  =======
+Unit          Clock network  Registers  Macros   Logic    Total
+============  =============  =========  ======  ======  =======
+g_lane[0]             2.963      6.025   0.000   3.966   12.954
+g_lane[1]             2.930      5.995   0.000   3.847   12.772
+g_lane[2]             2.807      6.063   0.000   3.523   12.394
+u_align               2.532      4.183   0.000   4.136   10.851
+u_apb                 0.091      0.088   0.000   0.002    0.181
+u_apb_reset           0.000      0.004   0.000   0.000    0.004
+u_cfg                 0.464      0.119   0.000   0.003    0.585
+u_compare             2.681      2.620   0.000   0.152    5.453
+u_core_reset          0.000      0.013   0.000   0.001    0.015
+u_interp              7.946     13.658   0.000   3.972   25.576
+u_mb_buf              0.707      1.092   1.528   0.867    4.193
+u_ref_in              0.481      0.562   0.000   0.189    1.231
+u_sched               1.356      1.791   0.000   0.049    3.196
+u_window              6.636      7.807  22.079   1.790   38.312
+top                   4.793      0.000   0.000   0.213    5.007
+Total                36.388     50.019  23.607  22.711  132.725
+============  =============  =========  ======  ======  =======
+

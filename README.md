@@ -14,7 +14,19 @@ signoff/fme.toml --release` and `signoff run signoff/fme_eco.toml
 --release` on that clone's final databases (started once they were
 built, beside the recorded runs), gave SIGNOFF PASS on both levels in every run, and every own
 check passed (`runs/release.rst`). Both revisions, the consumer base and
-the automotive stepping, are signed off; no check is pending.
+the automotive stepping, are signed off at 2566cd5.
+
+**Release 1.1, the power recovery, is not made yet.** Release 1.0 draws
+191.3 mW on the workload against a power goal of at most 160 mW
+(`power_mw`, added to both levels' limits after release 1.0). The work
+since 2566cd5 changes the RTL (clock gates that close, window reads of
+the used macros only), the clock tree and the repair after routing, and
+adds a gate-enable bench. At 73f658a the whole sign-off gave 141.9 mW but
+failed on clock fanout, clock slew and register skew. Main (5cdf1b1)
+fixes the fanout and the clock slew and draws 132.7 mW, but its register
+skew is 0.545 ns against the specification's 0.50 ns, so it is not
+releasable yet ("Power recovery" below). Until the release 1.1 run is made, the tables under "Targets" are
+release 1.0's and describe 2566cd5, not main.
 
 ![routed layout of the consumer base](runs/routed.png)
 
@@ -84,6 +96,46 @@ The stepping's release run gave SIGNOFF PASS with 32 checks passed,
 were N/A (no hardened macro, no fault listed). The base's gave SIGNOFF PASS
 with 31 passed; `frozen`, `levels` and `faults` were N/A.
 
+## Power recovery
+
+Sign-off power on the workload, by kind, from `scripts/power_breakdown.py`
+on each run's power table (`make power-breakdown` in a built tree). The
+attempts and their runs are in `runs/power_attempts.rst`; release 1.0's
+split in `runs/power_1_0.rst`.
+
+| mW | release 1.0 (2566cd5) | attempt 1 (tree only) | attempt 2 (73f658a) | attempt 3 (5cdf1b1) |
+|---|---|---|---|---|
+| clock network | 65.4 | 49.4 | 45.5 | 36.4 |
+| registers | 57.3 | 56.8 | 50.0 | 50.0 |
+| SRAM macros | 44.1 | 44.1 | 23.6 | 23.6 |
+| logic | 24.5 | 24.3 | 22.8 | 22.7 |
+| total (goal at most 160) | 191.3 | 174.6 | 141.9 | 132.7 |
+| cells synthesized | 78,181 | 78,181 | 74,826 | 74,826 |
+| standard-cell area, um2 | 1,630,456 | 1,599,391 | 1,575,857 | 1,533,237 |
+| sign-off | SIGNOFF PASS, both levels | power and clocks only: clocks failed | SIGNOFF FAIL, both levels | base: SIGNOFF PASS, own skew check failed; stepping built, its sign-off not finished |
+
+What changed, at the causes that the release 1.0 breakdown showed:
+
+- Clock gates that close: 29 gates behind the project's wrapper, each
+  enabled by its registers' own load condition: per lane, the
+  interpolator's pipeline, each filter unit's pixel and sample stores,
+  each output buffer entry and plane, the read registers and each column
+  group's read words, and the configuration registers. Open shares in the
+  workload run range from 19.8% (output buffer planes) to 76.7% (the
+  interpolator's pipeline); release 1.0's six gates were open 63 to 77% of
+  cycles, all but the configuration gate. The specification's clock-gate
+  table gives each gate's enable and open cycles, and
+  `tb/fme_gate_tb.sv`, an extra bench around the locked one, fails a gate
+  that opens in a cycle its unit idles.
+- Window reads enable only the eight macros of the two words used
+  (`read_group`), which took the window store from 42.6 to 22.1 mW.
+- The clock tree starts its leaves at `sg13g2_buf_2` and sizes them by
+  arrival, rebuilds the trees behind small gates, feeds each gate where
+  its registers meet the mean arrival, and reports its own power at the
+  tree stage (`build/fme/reports/tree_power.txt`): 42.6 mW at the
+  typical corner with every gate open, against 77.5 mW for release 1.0's
+  tree on its placement.
+
 ## What is closed and what is open
 
 Closed at release 1.0 (2566cd5, release run):
@@ -108,39 +160,45 @@ Closed at release 1.0 (2566cd5, release run):
   53.3%, hold buffers 0.69%, scan flush and four-state reset on both
   databases
 
-Open, and weak points that stay listed:
+Open in main, after release 1.0:
 
-- the register skew passes its bar by 5 ps. The two read clock leaves at
-  the end of a 400 um branch wire set the latest arrival; the tree step
-  does not keep such leaves near their branch buffer.
+- release 1.1: the release run (one `make signoff` in a fresh clone, then
+  the `--release` runs of both levels) has not been made, the recorded
+  figures in `runs/signoff.csv` and the committed LEF and Liberty views
+  are still release 1.0's, so `record` and `rebuilt` fail against main's
+  design until they are rebuilt and committed from a passing run.
+- the specification's register skew bar: attempt 3 (5cdf1b1) ends at
+  0.545 ns against at most 0.50 ns (`scripts/clock_tree.tcl` on its final
+  database), with the read registers' small gated tree 0.2 ns early
+  after one pad and the ungated tree's late leaves at 3.15 ns. Its other
+  own figures: mean insertion 2.888 ns, macro lead 0.499 ns, setup
+  +0.189 ns and hold +0.046 ns in the flow. The power goal is met in
+  every attempt after the first, and the skew is what stands between
+  main and release 1.1.
+- the lane gate is open for the whole read stream of a phase, also in a
+  round in which its lane has no candidate (1,632 cycles in the workload
+  run); the specification's table says so.
+- the new gates behind the filter stores, output buffer and read
+  registers take no `~rst_n` term, since their registers have no reset;
+  scan capture through the new gates is not checked by a test (review
+  rows P6 and P7).
+- the mutants of the latest whole sign-off run (73f658a) left three
+  survivors: 94 (`u_mb_buf.lane_read` stuck at 1), 95 (lane 1's
+  `round_start` stuck at 1 as the condition of its round number) and 106
+  (`u_sched.rd_index` never reset). No test tells them apart yet. Mutant
+  98 (a lane gate that opens more often) and mutant 29 are caught by the
+  gate-enable bench.
+- at a release of over 10,000 cells sign-off leaves out the kit's extra
+  DRC rules; density is not checked by sign-off, and the SRAM macros are
+  black boxes to DRC and LVS.
+- `rtl` rests on random-cycle compare points rather than a proof; `equiv`
+  and `rtl` compare with the scan enable and scan mode at 0.
 - the mouth buffers lose their fixed status at the end of the route stage
   and are fixed again in place; which command unfixes them is not known.
-- hold at 60 ps has 24 ps to spare, and the base's hold 43 ps.
-- at a release of over 10,000 cells sign-off leaves out the kit's extra
-  DRC rules; they ran and passed in the recorded runs of the same clone
-  (3228 s and 3462 s). Density is not checked by sign-off in either run,
-  and the SRAM macros are black boxes to DRC and LVS.
-- `rtl` rests 38 to 39 of 37,403 compare points on 20,000 random cycles
-  rather than a proof; `equiv` and `rtl` compare with the scan enable and
-  scan mode at 0.
-- `signoff/pending` is empty: no check of either level is waived.
 
-Commits after 2566cd5 add the picture scripts (`scripts/instance_list.tcl`,
-`scripts/eco_picture.py`, `make eco-picture`), the excerpt generator
-(`scripts/handoff_excerpts.py`), their CI steps, a one-path hold report
-that sets the flow beside sign-off (`scripts/endpoint_hold.tcl`) and the
-documents; the
-flow, constraints, RTL and sign-off configurations are those of 2566cd5.
-
-The six surviving mutants of earlier runs were each traced at every port,
-from zero and from all-ones starts, without a difference: step and read
-index counters that are not reset but are reloaded before use, lane 0's
-grid bit 3 that never rises, extra idle reads of the lane buffer, a lane
-round number loaded every cycle, and a lane clock gate that opens more
-often. They stay listed as survivors, and are the same six (numbers 28,
-29, 94, 95, 98 and 106) that the release run's `mutants` checks of both
-levels passed with and listed. No test was written that tells them apart,
-since none of them changes any port in those traces.
+`signoff/pending` holds no row: the power goal rows of release 1.0 were
+removed once the goal was met at 73f658a (141.9 mW on the base, 142.0 mW
+on the stepping).
 
 ## Layout of the repository
 
@@ -171,11 +229,13 @@ The test command, which CI runs:
     make ci
 
 It runs the model self-tests, checks that the committed cases are what the
-generator writes, runs the change picture and the report excerpt scripts
-on small inputs (and sees each reject a bad one), runs `signoff run signoff/fme.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset simulation, the
-flow through placement with its floorplan check, and `signoff run --early`
-on the placed database.
+generator writes, runs the change picture, report excerpt and power
+breakdown scripts on small inputs (and sees each reject a bad one), runs
+`signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants`
+(the locked bench and the gate-enable bench), the four-state reset
+simulation, the flow through placement with its floorplan check, sees the
+tree power script refuse the placed database, which has no tree, and
+runs `signoff run --early` on the placed database.
 
 `make place` builds synthesis, floorplan, power grid and placement into
 `build/fme/`, and `make cts`, `make route`, `make repair`, `make final`
@@ -192,15 +252,19 @@ extraction), and `make eco-views` writes its views. `make eco-picture` draws the
 stepping's changes over the base's floorplan
 (`build/fme_eco/reports/eco_changes.png`, with the list of changed cells
 beside it), and `python3 scripts/handoff_excerpts.py FOLDER TITLE INTRO`
-writes the excerpts of a views folder's reports.
+writes the excerpts of a views folder's reports. `make power-breakdown`
+splits sign-off's power table by kind and unit, with each clock gate's
+open share (`build/fme/reports/power_breakdown.rst`; it needs the
+sign-off run's folder in `build/signoff/fme/`), and `make cts` writes the
+tree's own power beside the tree (`build/fme/reports/tree_power.txt`).
 
 `make signoff` rebuilds the design from a clean checkout to GDS, builds
 the Liberty and LEF views, runs `signoff run signoff/fme.toml --record` in
 full, builds the automotive stepping and its views beside it, then runs
 `signoff run signoff/fme_eco.toml --record` in full and the own checks on
 both routed databases (`scripts/signoff.sh`). The flow's threads are
-pinned (`NUM_CORES` 4, `ROUTE_CORES` 12), since its results repeat only
-at a fixed count; `SIGNOFF_CORES` (7) sets each sign-off run's threads.
+pinned (`NUM_CORES` 4, `ROUTE_CORES` 7 since release 1.0, which used
+12), since its results repeat only at a fixed count; `SIGNOFF_CORES` (7) sets each sign-off run's threads.
 Each run writes its figures into `runs/signoff.csv`, which is committed
 only from a run that passed. It takes about four hours on 15 cores.
 
