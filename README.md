@@ -22,8 +22,8 @@ the automotive stepping, are signed off at 2566cd5.
 since 2566cd5 changes the RTL (clock gates that close, window reads of
 the used macros only), the clock tree and the repair after routing, and
 adds a gate-enable bench. At 73f658a the whole sign-off gave 141.9 mW but
-failed on clock fanout, clock slew and register skew. Main (5cdf1b1)
-fixes the fanout and the clock slew and draws 132.7 mW, but its register
+failed on clock fanout, clock slew and register skew. Main, whose
+design and flow are those of 5cdf1b1, fixes the fanout and the clock slew and draws 132.7 mW, but its register
 skew is 0.545 ns against the specification's 0.50 ns, so it is not
 releasable yet ("Power recovery" below). Until the release 1.1 run is made, the tables under "Targets" are
 release 1.0's and describe 2566cd5, not main.
