@@ -179,6 +179,13 @@ What limits it
    about 0.11 ns, to 2.62 ns in the final database, and no round
    followed.
 
+   A trial on the same routed database gave each early leaf up to three
+   pads in a chain (as many as its earliest register needed to reach the
+   floor, with its latest kept 0.10 ns clear of the latest register).
+   The read gate's leaf took two, but the final register skew came out
+   0.629 ns (2.535 to 3.164 ns), worse than without it; the earliest
+   register of that trial was not traced. The change was not kept.
+
 Power by unit
 -------------
 
