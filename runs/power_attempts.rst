@@ -163,7 +163,13 @@ Figures
    - Automotive stepping, built by ``make eco`` in the same run: 230
      cells added and 233 resized in two rounds (0.48% and 0.02% of the
      standard cells), 44 and 1 slow nets buffered by the ECO; own hold
-     buffer and scan flush checks passed. Its sign-off run had not ended when this record was written.
+     buffer and scan flush checks passed. Its whole sign-off run in the same
+     ``make signoff`` (its views copied in likewise): SIGNOFF PASS, 30
+     checks passed, ``frozen`` (5 of 5), ``electrical`` (transition at
+     0.7 ns), ``slack`` (hold at 60 ps) and ``drc`` (3,547 s) among them;
+     power 132.82 mW, setup +0.186 ns, hold +0.027 ns, ``eco_changed_pct``
+     0.719. ``scripts/signoff.sh`` ended with 11 of its steps passed and
+     one failed, the clock tree check.
 
 What limits it
    The early end is the read registers behind ``u_window.u_read_gate``

@@ -239,7 +239,7 @@ Runs
      - 1,575,857 standard cells (sign-off 1.5759e6)
      - power_attempts.rst
    * - power attempt 3, 5cdf1b1 (tree and repair for the gated design)
-     - GDS, whole sign-off of the base: SIGNOFF PASS; own clock tree check FAIL (skew 0.545 ns)
+     - GDS, whole sign-off of both levels: SIGNOFF PASS; own clock tree check FAIL (skew 0.545 ns)
      - +0.189 (flow)
      - 0
      - +0.046 (flow)

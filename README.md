@@ -23,9 +23,10 @@ since 2566cd5 changes the RTL (clock gates that close, window reads of
 the used macros only), the clock tree and the repair after routing, and
 adds a gate-enable bench. At 73f658a the whole sign-off gave 141.9 mW but
 failed on clock fanout, clock slew and register skew. Main, whose
-design and flow are those of 5cdf1b1, fixes the fanout and the clock slew and draws 132.7 mW, but its register
-skew is 0.545 ns against the specification's 0.50 ns, so it is not
-releasable yet ("Power recovery" below). Until the release 1.1 run is made, the tables under "Targets" are
+design and flow are those of 5cdf1b1, fixes the fanout and the clock slew and draws 132.7 mW; both levels
+give SIGNOFF PASS on it (stepping 132.8 mW, 0.72% of cells changed), but
+its register skew is 0.545 ns against the specification's 0.50 ns in the
+project's own clock tree check, so it is not releasable yet ("Power recovery" below). Until the release 1.1 run is made, the tables under "Targets" are
 release 1.0's and describe 2566cd5, not main.
 
 ![routed layout of the consumer base](runs/routed.png)
@@ -112,7 +113,7 @@ split in `runs/power_1_0.rst`.
 | total (goal at most 160) | 191.3 | 174.6 | 141.9 | 132.7 |
 | cells synthesized | 78,181 | 78,181 | 74,826 | 74,826 |
 | standard-cell area, um2 | 1,630,456 | 1,599,391 | 1,575,857 | 1,533,237 |
-| sign-off | SIGNOFF PASS, both levels | power and clocks only: clocks failed | SIGNOFF FAIL, both levels | base: SIGNOFF PASS, own skew check failed; stepping built, its sign-off not finished |
+| sign-off | SIGNOFF PASS, both levels | power and clocks only: clocks failed | SIGNOFF FAIL, both levels | SIGNOFF PASS, both levels; own register skew check failed (0.545 ns) |
 
 What changed, at the causes that the release 1.0 breakdown showed:
 
