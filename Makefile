@@ -65,7 +65,7 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/reports/tree_power.txt
 route: $(BUILD_DIR)/routed.odb
-repair: $(BUILD_DIR)/retouched.odb
+repair: $(BUILD_DIR)/trimmed.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -116,7 +116,14 @@ $(BUILD_DIR)/repaired.spef: $(BUILD_DIR)/repaired.odb $(INPUTS)/extract.sha
 $(BUILD_DIR)/retouched.odb: $(BUILD_DIR)/repaired.odb $(BUILD_DIR)/repaired.spef $(INPUTS)/repair.sha
 	REPAIR_ROUND=2 $(OPENROAD) -exit flow/repair.tcl 2>&1 | tee $(LOGS)/retouch.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/retouched.odb $(INPUTS)/final.sha
+# The third round works on the second round's own extraction.
+$(BUILD_DIR)/retouched.spef: $(BUILD_DIR)/retouched.odb $(INPUTS)/extract.sha
+	EXTRACT_STAGE=retouched $(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(LOGS)/extract_retouched.log
+
+$(BUILD_DIR)/trimmed.odb: $(BUILD_DIR)/retouched.odb $(BUILD_DIR)/retouched.spef $(INPUTS)/repair.sha
+	REPAIR_ROUND=3 $(OPENROAD) -exit flow/repair.tcl 2>&1 | tee $(LOGS)/trim.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/trimmed.odb $(INPUTS)/final.sha
 	$(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(INPUTS)/gds.sha

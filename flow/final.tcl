@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The base's last repair round writes retouched.odb; the automotive
+# The base's last repair round writes trimmed.odb; the automotive
 # stepping's ECO writes repaired.odb in its own folder.
-set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "retouched"}]
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "trimmed"}]
 read_db $build/$final_input.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1

@@ -3,7 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 # ROUNDS
 # The first round reads the routed database; the second reads the first
 # round's result with its own extraction, so that its hold figures are the
-# ones sign-off will read, and mends only setup and hold.
+# ones sign-off will read, and mends only setup and hold. The third reads
+# the second's result with its own extraction, and mends the early end of
+# the register clock arrivals that the second round's moves left, then
+# setup and hold again: on the routed database of 5cdf1b1, the second
+# round's pads and leaf moves were never timed again, and the read gate's
+# registers ended 0.545 ns ahead of the latest register.
 set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
 if {$round == 1} {
   set stage_in routed
@@ -11,8 +16,11 @@ if {$round == 1} {
 } elseif {$round == 2} {
   set stage_in repaired
   set stage_out retouched
+} elseif {$round == 3} {
+  set stage_in retouched
+  set stage_out trimmed
 } else {
-  error "REPAIR_ROUND is $round, 1 or 2 expected"
+  error "REPAIR_ROUND is $round, 1, 2 or 3 expected"
 }
 puts "repair round $round: $stage_in to $stage_out"
 read_db $build/$stage_in.odb
@@ -602,7 +610,13 @@ proc repair_clock_pins {round outlier} {
   puts "registers given a clock buffer of their own: $local_buffers"
   puts "leaves sized up for slow clock edges: [dict size $sized_leaves]"
 
-  refeed_late_leaves $late $branches $mean
+  # A leaf fed again from an earlier branch loads that branch, and in the
+  # second round of 5cdf1b1 three other leaves under it came out 0.06 ns
+  # later, which nothing timed again. The third round is the last, so it
+  # leaves the late end as it stands.
+  if {$round < 3} {
+    refeed_late_leaves $late $branches $mean
+  }
 
   set moved 0
   dict for {clock_pin arrival} $arrivals {
@@ -662,6 +676,29 @@ proc repair_clock_pins {round outlier} {
         puts [format "  early register %s: %.3f ns behind %s, which is now fed from %s" \
           [[[lindex $pins 0] getInst] getName] [dict get $arrivals [lindex $pins 0]] [$driver getName] [$feed getName]]
         incr refed_locals
+        continue
+      }
+      # In the third round, such a buffer with no leaf in its window gets
+      # pads in front of it: the read gate's registers behind their own
+      # buffers stood 0.55 ns ahead of the latest register after the second
+      # round of 5cdf1b1, since every leaf of their small tree was early
+      # too. A pad that drives one buffer input moved two of them by
+      # 0.043 ns on that database, so there is one pad for each 0.04 ns
+      # under the floor, three at most.
+      if {$round >= 3} {
+        set arrival [dict get $arrivals [lindex $pins 0]]
+        set pads [expr {max(1, min(3, int(ceil(($floor - $arrival) / 0.04))))}]
+        lassign [$driver getLocation] x y
+        set load [get_pins "[$driver getName]/A"]
+        for {set pad 0} {$pad < $pads} {incr pad} {
+          set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $load] \
+            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name clock_pad_ -net_name clock_pad_]]
+          [[$buffer findITerm X] getNet] setSigType CLOCK
+          set load [get_pins "[$buffer getName]/A"]
+        }
+        puts [format "  early register %s: %.3f ns behind %s, %d pads" \
+          [[[lindex $pins 0] getInst] getName] $arrival [$driver getName] $pads]
+        incr padded_registers
       }
       continue
     }
@@ -698,8 +735,8 @@ proc repair_clock_pins {round outlier} {
   return $mean
 }
 
-if {$round == 2} {
-  repair_clock_pins 2 0.20
+if {$round >= 2} {
+  repair_clock_pins $round 0.20
 }
 
 if {$round == 1} {

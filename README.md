@@ -240,8 +240,9 @@ runs `signoff run --early` on the placed database.
 
 `make place` builds synthesis, floorplan, power grid and placement into
 `build/fme/`, and `make cts`, `make route`, `make repair`, `make final`
-and `make gds` go on to the clock tree, the routed database, the two
-rounds of repair after routing, the final views and the GDS. `make views`
+and `make gds` go on to the clock tree, the routed database, the three
+rounds of repair after routing (each after its own extraction), the final
+views and the GDS. `make views`
 writes the hand-off views into `build/fme/views/` (its IR reports need the
 sign-off run's logs in `build/signoff/fme/`). `make synth LANES=4` builds
 the four-lane netlist into `build/fme-lanes4/`. Every stage reruns when
