@@ -18,17 +18,17 @@ fme,wire_length_um,6.34186e+06
 fme_eco,bench_cycles_per_mb,285
 fme_eco,bench_latency_cycles,268
 fme_eco,bench_same_channel_cycles,405
-fme_eco,cell_area_um2,1.63419e+06
+fme_eco,cell_area_um2,1.53811e+06
 fme_eco,core_area_um2,4.77028e+06
 fme_eco,die_area_um2,4.80781e+06
-fme_eco,eco_changed_pct,0.676635
-fme_eco,excepted_endpoints,5089
+fme_eco,eco_changed_pct,0.725684
+fme_eco,excepted_endpoints,5101
 fme_eco,exceptions,22
-fme_eco,hold_slack_ns,0.023929
+fme_eco,hold_slack_ns,0.028029
 fme_eco,max_delays_ns,67.14
 fme_eco,period_ns,7.14
-fme_eco,power_mw,191.412
-fme_eco,setup_slack_ns,0.161718
-fme_eco,synth_cells,78181
-fme_eco,timed_endpoints,48758
-fme_eco,wire_length_um,6.47309e+06
+fme_eco,power_mw,132.869
+fme_eco,setup_slack_ns,0.188303
+fme_eco,synth_cells,74826
+fme_eco,timed_endpoints,48825
+fme_eco,wire_length_um,6.34808e+06
