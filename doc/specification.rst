@@ -386,6 +386,11 @@ columns ``8 (b mod 2)`` to ``8 (b mod 2) + 7``. Macroblock ``n`` is written to
 buffer ``n mod 2``. Its first beat is accepted when the buffer is free, which
 is after the last read of the command that used it before.
 
+Each buffer is one RM_IHPSG13_1P_64x64 macro. It is enabled only at the
+clock edge that writes a beat into it and at the edges that read a block row
+for the lanes, and never in any other cycle. Read row 0 of each half only
+primes the lanes' previous row, so it reads no buffer.
+
 Configuration
 -------------
 

@@ -33,12 +33,48 @@ endmodule
 // the mutant runs flatten the design and keep only the cells and their names.
 bind sg13g2_slgcp_1 fme_gate_probe u_gate_probe (.clock(CLK), .enable(GATE));
 
+// BUFFER MACRO LIST
+package fme_buffer_list;
+
+  string path [$];
+  logic enable [$];                        // A_MEN seen before the coming core edge
+  logic write [$];                         // A_WEN at the same time
+
+  function automatic int add(string name);
+    path.push_back(name);
+    enable.push_back(1'b0);
+    write.push_back(1'b0);
+    return path.size() - 1;
+  endfunction
+
+endpackage
+
+module fme_buffer_probe (
+  input logic clock,
+  input logic enable,
+  input logic write
+);
+
+  int index;
+
+  initial index = fme_buffer_list::add($sformatf("%m"));
+
+  always @(negedge clock) begin
+    fme_buffer_list::enable[index] = enable;
+    fme_buffer_list::write[index] = write;
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_64x64_c2_bm_bist fme_buffer_probe u_buffer_probe (.clock(A_CLK), .enable(A_MEN), .write(A_WEN));
+
 module fme_gate_tb;
 
   fme_tb bench ();
 
   // LIMITS
   localparam int STRIP_BEATS = 111;
+  localparam int MB_BEATS = 32;
   localparam int STRIP_ROWS = 37;
   localparam int FIRST_OUTPUT_ROW = 5;     // input rows before the first window row
   localparam int WINDOW_COLUMNS = 48;
@@ -48,6 +84,8 @@ module fme_gate_tb;
   localparam int READ_TO_LANE = 4;         // read issue to the lane source register, F0 to F3
   localparam int SAMPLE_DELAY = 2;         // b1 history behind the pixel history
   localparam int CONFIG_TAIL = 4;          // request synchronizer after a dropped APB write
+  localparam int WRITE_TO_MACRO = 1;       // mb beat handshake to the buffer macro's write edge
+  localparam int READ_TO_MACRO = 2;        // read issue to the buffer macro's read edge, two ahead of F3
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -120,6 +158,8 @@ module fme_gate_tb;
       return name.substr(0, name.len() - 21);
     if (name.len() > 13 && name.substr(name.len() - 13, name.len() - 1) == ".u_gate_probe")
       return name.substr(0, name.len() - 14);
+    if (name.len() > 15 && name.substr(name.len() - 15, name.len() - 1) == ".u_buffer_probe")
+      return name.substr(0, name.len() - 16);
     return name;
   endfunction
 
@@ -214,6 +254,44 @@ module fme_gate_tb;
       $display("gate bench: no filter history gates in the design, not checked");
     $display("gate bench: %0d clock gates", gate_count);
     set_schedule();
+  endtask
+
+  // BUFFER MACROS
+  // Macroblock n goes to buffer n mod 2, and command k reads the buffer of macroblock k.
+  // Like an idle window macro, a buffer macro stays disabled outside its beat writes and lane reads.
+  bit buffers_listed = 1'b0;
+  int buffer_count = 0;
+  string buffer_name [$];
+  int buffer_index [$];
+  longint buffer_open [$];
+  longint buffer_writes [$];
+  longint buffer_reads [$];
+  logic [1:0] buffer_write [longint];      // buffers a macroblock beat writes, by macro edge
+  logic [1:0] buffer_read [longint];       // buffers a lane read needs, by macro edge
+  longint mb_beats = 0;                    // since the last core reset
+
+  task automatic find_buffers();
+    string name;
+    int index;
+
+    buffers_listed = 1'b1;
+    buffer_count = fme_buffer_list::path.size();
+    for (int i = 0; i < buffer_count; i++) begin
+      name = short_name(fme_buffer_list::path[i]);
+      index = -1;
+      for (int b = 0; b < 2; b++)
+        if (name == $sformatf("u_mb_buf.g_buf[%0d].u_sram.u_macro", b))
+          index = b;
+      if (index < 0)
+        bench.fail($sformatf("macro %s has no buffer rule in the gate bench", name));
+      buffer_name.push_back(name);
+      buffer_index.push_back(index);
+      buffer_open.push_back(0);
+      buffer_writes.push_back(0);
+      buffer_reads.push_back(0);
+    end
+    if (buffer_count != 2)
+      bench.fail($sformatf("gate bench found %0d of the 2 macroblock buffer macros", buffer_count));
   endtask
 
   // These gates are also open while the core reset is asserted.
@@ -324,8 +402,9 @@ module fme_gate_tb;
   endfunction
 
   task automatic plan_phase(longint first_read, int rounds, int candidates, int left_column,
-                            int shift_low, int shift_high);
+                            int shift_low, int shift_high, int buffer);
     longint at;
+    longint macro_at;
     int column;
     logic [2:0] low;
     logic [2:0] high;
@@ -343,6 +422,12 @@ module fme_gate_tb;
         if ((k / 34) * lanes + l >= candidates)
           spare[l] = 1'b1;
       spare_lanes[at + READ_TO_LANE - READ_TO_REGISTER] = spare;
+
+      // Read row 0 of a half only primes the previous row and needs no current pixels.
+      if (k % 17 != 0) begin
+        macro_at = first_read + read_offset(k) + READ_TO_MACRO;
+        buffer_read[macro_at] = (buffer_read.exists(macro_at) ? buffer_read[macro_at] : 2'b00) | (2'b01 << buffer);
+      end
     end
   endtask
 
@@ -357,6 +442,7 @@ module fme_gate_tb;
     int shift_low;
     int shift_high;
     int step;
+    int buffer;
 
     channel = int'(command[1:0]);
     vx = signed_field({command[9], command[9:2]});
@@ -373,10 +459,11 @@ module fme_gate_tb;
       else if (step <= 0)
         shift_high = 0;
     end
+    buffer = command_index % 2;
     command_index++;
 
-    plan_phase(handshake + 2, half_rounds, 9, left_column, 0, 0);
-    plan_phase(handshake + 2 + half_span + 16, quarter_rounds, 8, left_column, shift_low, shift_high);
+    plan_phase(handshake + 2, half_rounds, 9, left_column, 0, 0, buffer);
+    plan_phase(handshake + 2 + half_span + 16, quarter_rounds, 8, left_column, shift_low, shift_high, buffer);
   endtask
 
   // ENGINE STATE
@@ -438,6 +525,9 @@ module fme_gate_tb;
     group_need.delete();
     group_may.delete();
     spare_lanes.delete();
+    buffer_write.delete();
+    buffer_read.delete();
+    mb_beats = 0;
     strip_until = -1;
     last_beat = -1;
     beats = 0;
@@ -513,10 +603,17 @@ module fme_gate_tb;
     logic [2:0] may;
     logic [MAX_LANES-1:0] spare;
     int w;
+    logic [1:0] write_due;
+    logic [1:0] read_due;
+    logic macro_enable;
+    logic macro_write;
+    int b;
 
     edge_count++;
     if (gate_count == 0)
       find_gates();
+    if (!buffers_listed)
+      find_buffers();
 
     // Core reset
     // The first edge of a reset still shows the enables from before it.
@@ -618,6 +715,43 @@ module fme_gate_tb;
       endcase
     end
 
+    // Macroblock buffer macros
+    write_due = buffer_write.exists(edge_count) ? buffer_write[edge_count] : 2'b00;
+    read_due = buffer_read.exists(edge_count) ? buffer_read[edge_count] : 2'b00;
+    if (buffer_write.exists(edge_count))
+      buffer_write.delete(edge_count);
+    if (buffer_read.exists(edge_count))
+      buffer_read.delete(edge_count);
+    for (int i = 0; i < buffer_count; i++) begin
+      b = buffer_index[i];
+      macro_enable = fme_buffer_list::enable[i];
+      macro_write = fme_buffer_list::write[i];
+      if (macro_enable !== 1'b0)
+        buffer_open[i]++;
+      if (skip || b < 0)
+        continue;
+
+      if (write_due[b] && read_due[b])
+        bench.fail($sformatf("a macroblock beat and a lane read both need %s at core edge %0d", buffer_name[i],
+                             edge_count));
+      if (write_due[b]) begin
+        buffer_writes[i]++;
+        if (macro_enable !== 1'b1 || macro_write !== 1'b1)
+          bench.fail($sformatf("%s not written at core edge %0d, which carries a beat (A_MEN %b, A_WEN %b)",
+                               buffer_name[i], edge_count, macro_enable, macro_write));
+      end
+      else if (read_due[b]) begin
+        buffer_reads[i]++;
+        if (macro_enable !== 1'b1 || macro_write !== 1'b0)
+          bench.fail($sformatf("%s not read at core edge %0d, which carries a lane read (A_MEN %b, A_WEN %b)",
+                               buffer_name[i], edge_count, macro_enable, macro_write));
+      end
+      else if (macro_enable !== 1'b0) begin
+        bench.fail($sformatf("%s enabled at core edge %0d with no macroblock beat or lane read for it%s",
+                             buffer_name[i], edge_count, in_reset ? ", during a core reset" : ""));
+      end
+    end
+
     // Traffic of this edge
     if (!skip && !in_reset && strip_until >= 0 && edge_count == strip_until + 1)
       check_rows();
@@ -627,6 +761,10 @@ module fme_gate_tb;
       strip_until = edge_count + row_drain;
       if (beats % STRIP_BEATS % 3 == 0)
         row_edges.push_back(edge_count);
+    end
+    if (!skip && bench.cb.mb_valid && bench.cb.mb_ready) begin
+      buffer_write[edge_count + WRITE_TO_MACRO] = 2'b01 << ((mb_beats / MB_BEATS) % 2);
+      mb_beats++;
     end
     if (!skip && bench.cb.cmd_valid && bench.cb.cmd_ready) begin
       commands.push_back(edge_count);
@@ -654,6 +792,9 @@ module fme_gate_tb;
       if (gate_kind[i] == LANE && open_spare[i] > 0)
         $display("gate %s open %0d cycles in rounds without a candidate", gate_name[i], open_spare[i]);
     end
+    for (int i = 0; i < buffer_count; i++)
+      $display("macro %s enabled %0d of %0d core cycles, %0d beat writes and %0d lane reads checked", buffer_name[i],
+               buffer_open[i], edge_count, buffer_writes[i], buffer_reads[i]);
   end
 
 endmodule
