@@ -189,8 +189,51 @@ What limits it
    pads in a chain (as many as its earliest register needed to reach the
    floor, with its latest kept 0.10 ns clear of the latest register).
    The read gate's leaf took two, but the final register skew came out
-   0.629 ns (2.535 to 3.164 ns), worse than without it; the earliest
-   register of that trial was not traced. The change was not kept.
+   0.629 ns (2.535 to 3.164 ns), worse than without it, and the change
+   was not kept. Traced afterwards on that trial's final database
+   (arrivals by gate group), its earliest registers were four read
+   registers (``u_window.column_copies[19]`` to ``[22]``) behind buffers
+   of their own, at 2.535 ns. The early tail step had found no leaf of
+   their small tree in its window to feed those buffers from, and left
+   them as they were.
+
+Release 1.1: attempt 3 with a third repair round
+------------------------------------------------
+
+What changed
+   Commit 8e886e8: the repair after routing gets a third round, on the
+   second round's result and its own extraction. It pads the early end
+   once more (a leaf more than 0.45 ns ahead of the latest register gets
+   an ``sg13g2_buf_4`` in front of its driver, and a register's own
+   buffer with no leaf in its window gets one pad for each 0.04 ns under
+   that floor, three at most), then mends setup and hold as the second
+   round does. It moves no late leaf, since a leaf fed from an earlier
+   branch loads that branch: in the second round of attempt 3, three
+   leaves under the branch that took four such leaves came out 0.06 ns
+   later (3.088 to 3.147 ns), and nothing timed them again. The first
+   two rounds are unchanged.
+
+Trials
+   Both on attempt 3's database after its second round (its first two
+   rounds reused), with the third round and the final step run by hand:
+
+   ======================================  =============  ==============  ==============
+   Third round                             Register skew  Earliest (ns)   Latest (ns)
+   ======================================  =============  ==============  ==============
+   none (attempt 3)                        0.545 FAIL     2.618           3.163
+   one pad for an early register's buffer  0.506 FAIL     2.658           3.164
+   one pad for each 0.04 ns under floor    0.464          2.700           3.164
+   ======================================  =============  ==============  ==============
+
+   One ``sg13g2_buf_4`` in front of a buffer that drives one register
+   moved it by 0.043 ns, against about 0.1 ns in front of a leaf of
+   eight, so the second trial took three pads for each of the two read
+   registers still 0.1 ns under the floor. The flow's final timing of
+   the second trial: setup +0.185 ns, hold +0.027 ns (against +0.046 ns
+   in attempt 3, since the padded registers capture later). Its
+   automotive stepping (``make eco``): setup +0.188 ns, hold +0.028 ns at
+   60 ps. The timing views of both steppings were written on these two
+   databases and committed (5836ffe).
 
 Power by unit
 -------------

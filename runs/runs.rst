@@ -247,3 +247,21 @@ Runs
      - pass (sign-off drc)
      - 1,533,237 standard cells (flow)
      - power_attempts.rst
+   * - third repair round, one pad per early register buffer, on attempt 3's second round
+     - final database; own clock tree check FAIL (skew 0.506 ns)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+     - power_attempts.rst
+   * - third repair round, 8e886e8, on attempt 3's second round
+     - final database and the stepping's; own clock tree check PASS (skew 0.464 ns)
+     - +0.185 (flow)
+     - 0
+     - +0.027 (flow); +0.028 (stepping, 60 ps)
+     - not read
+     - not run
+     - 1,533,521 standard cells (flow)
+     - power_attempts.rst
