@@ -21,15 +21,15 @@ bars: core_clk register skew at most 0.50 ns, mean insertion at most
 Power by kind
 -------------
 
-==============  ===========  =========  =========  =========
-Kind (mW)       Release 1.0  Attempt 1  Attempt 2  Attempt 3
-==============  ===========  =========  =========  =========
-Clock network        65.418     49.382     45.487     36.388
-Registers            57.341     56.752     50.045     50.019
-Macros               44.103     44.103     23.607     23.607
-Logic                24.482     24.338     22.788     22.711
-Total               191.345    174.575    141.927    132.725
-==============  ===========  =========  =========  =========
+==============  ===========  =========  =========  =========  ===========
+Kind (mW)       Release 1.0  Attempt 1  Attempt 2  Attempt 3  Release 1.1
+==============  ===========  =========  =========  =========  ===========
+Clock network        65.418     49.382     45.487     36.388       36.441
+Registers            57.341     56.752     50.045     50.019       50.019
+Macros               44.103     44.103     23.607     23.607       23.607
+Logic                24.482     24.338     22.788     22.711       22.711
+Total               191.345    174.575    141.927    132.725      132.779
+==============  ===========  =========  =========  =========  ===========
 
 Attempt 1: the tree alone
 -------------------------
@@ -234,6 +234,15 @@ Trials
    automotive stepping (``make eco``): setup +0.188 ns, hold +0.028 ns at
    60 ps. The timing views of both steppings were written on these two
    databases and committed (5836ffe).
+
+Release figures
+   The release run of release 1.1 built the same databases from a fresh
+   clone ("Release 1.1: the release run"): register skew 0.464 ns, sign-off
+   power 132.78 mW (clock network 36.4, registers 50.0, macros 23.6,
+   logic 22.7), cell area 1.5335e6 um2, setup +0.185 ns, hold +0.027 ns,
+   SIGNOFF PASS on both levels. The clock network is 0.05 mW above
+   attempt 3's, from the 17 ``sg13g2_buf_4`` pads that the third round
+   added (2,502 clock network cells against 2,485).
 
 Power by unit
 -------------

@@ -265,3 +265,21 @@ Runs
      - not run
      - 1,533,521 standard cells (flow)
      - power_attempts.rst
+   * - release run, release 1.1, 071d498 (make signoff in a clone of 8e886e8)
+     - GDS, recorded and --release sign-off of the base: SIGNOFF PASS in both
+     - +0.185 (sign-off)
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0 (router); pass (sign-off drc, with and without the extra rules)
+     - 1,533,522 standard cells (sign-off)
+     - release_1_1.rst
+   * - automotive stepping, release run, release 1.1
+     - GDS, recorded and --release sign-off: SIGNOFF PASS in both
+     - +0.188 (sign-off)
+     - 0
+     - +0.028 (fast, 60 ps)
+     - 0
+     - 0 (router); pass (sign-off drc, with and without the extra rules)
+     - 1,538,114 standard cells (sign-off)
+     - release_1_1.rst

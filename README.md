@@ -8,47 +8,45 @@ quarter-pel vectors and costs of the 16x16 block and its four 8x8 partitions
 a fixed 268 cycles later. It is built for IHP SG13G2 at 140 MHz, with three
 cost lanes, an APB3 configuration port on its own clock, and full scan.
 
-**Release 1.0 is commit 2566cd5.** Its release run, one `make signoff` in
-a fresh clone of 2566cd5 beside the project folder, with `signoff run
-signoff/fme.toml --release` and `signoff run signoff/fme_eco.toml
---release` on that clone's final databases (started once they were
-built, beside the recorded runs), gave SIGNOFF PASS on both levels in every run, and every own
-check passed (`runs/release.rst`). Both revisions, the consumer base and
-the automotive stepping, are signed off at 2566cd5.
+**Release 1.1 is commit 071d498**, the power recovery. Its release run
+was one `make signoff` in a fresh clone of 8e886e8 beside the project
+folder, in one piece, then `signoff run signoff/fme.toml --release` and
+`signoff run signoff/fme_eco.toml --release` in the same clone, each with
+its own `--out` (`runs/release_1_1.rst`). The commits from 8e886e8 to
+071d498 change only `views/` and `runs/signoff.csv`, which no stage of
+`make` reads. The committed timing views (5836ffe) were pulled into the
+clone during its route stage, hours before its sign-off runs, and were
+byte for byte those that the run built. The recorded figures were
+committed from its recorded runs (003a886, 071d498). Both levels gave SIGNOFF
+PASS in the recorded and in the `--release` runs, and every own check
+passed on both databases. The base draws 132.8 mW on the workload
+against 191.3 mW at release 1.0 and a goal of at most 160 mW.
 
-**Release 1.1, the power recovery, is not made yet.** Release 1.0 draws
-191.3 mW on the workload against a power goal of at most 160 mW
-(`power_mw`, added to both levels' limits after release 1.0). The work
-since 2566cd5 changes the RTL (clock gates that close, window reads of
-the used macros only), the clock tree and the repair after routing, and
-adds a gate-enable bench. At 73f658a the whole sign-off gave 141.9 mW but
-failed on clock fanout, clock slew and register skew. Main, whose
-design and flow are those of 5cdf1b1, fixes the fanout and the clock slew and draws 132.7 mW; both levels
-give SIGNOFF PASS on it (stepping 132.8 mW, 0.72% of cells changed), but
-its register skew is 0.545 ns against the specification's 0.50 ns in the
-project's own clock tree check, so it is not releasable yet ("Power recovery" below). Until the release 1.1 run is made, the tables under "Targets" are
-release 1.0's and describe 2566cd5, not main.
+**Release 1.0 is commit 2566cd5** (`runs/release.rst`): both levels gave
+SIGNOFF PASS in its release run, at 191.3 mW, before the power goal was
+set.
+
+Main carries release 1.1's design and flow. After 071d498 it adds the
+gate-enable bench's check of the macroblock buffer macros (c539946) and
+the run records of this release.
 
 ![routed layout of the consumer base](runs/routed.png)
 
-Routed layout of the consumer base (`make final`, release run; the same
-picture as the closing run's).
+Routed layout of the consumer base (`make final`, release 1.1 run).
 
 ![cells that the automotive stepping changed](runs/eco_changes.png)
 
 Cells that the automotive stepping changed, over the base's floorplan
-(`make eco-picture`, release run): red added (167 buffers and 7 antenna
-diodes), blue resized (266), on the base's cells in light grey and the
-fourteen SRAM macros in dark grey. Nothing was moved or removed. Each mark
-is drawn at least 16 um wide, so that it shows at this scale.
+(`make eco-picture`, release 1.1 run): red added (232 buffers of the ECO,
+one delay cell and 11 antenna diodes), blue resized (235), on the base's
+cells in light grey and the fourteen SRAM macros in dark grey. Nothing
+was moved or removed. Each mark is drawn at least 16 um wide, so that it
+shows at this scale.
 
 ## Targets
 
-Figures from the release run: one `make signoff` in a fresh clone of
-commit 2566cd5 made beside the project folder, in one piece, with
-signoff 1.6d, and the `--release` runs of both levels on its databases
-(`runs/release.rst`). Every figure here is that run's, and equals the
-closing run's at 49c2d87 (`runs/fifth_route.rst`), whose flow it shares.
+Figures from the release 1.1 run (`runs/release_1_1.rst`), with signoff
+1.6d.
 
 ### Consumer base
 
@@ -56,22 +54,23 @@ closing run's at 49c2d87 (`runs/fifth_route.rst`), whose flow it shares.
 |---|---|---|---|
 | throughput, four channels | at most 324 cycles per macroblock | 285 | `signoff` bench, goals |
 | latency, command to result | at most 336 cycles | 268 | same |
-| setup, core clock at slow, 1.08 V, 125 C | no negative slack | +0.196 ns worst, both modes, every corner | `signoff` slack |
-| hold, every corner, both modes | no negative slack | +0.043 ns worst | `signoff` slack |
+| power on the workload (goal) | at most 160 mW | 132.78 mW (clock network 36.4, registers 50.0, macros 23.6, logic 22.7) | `signoff` power, goals |
+| setup, core clock at slow, 1.08 V, 125 C | no negative slack | +0.185 ns worst, both modes, every corner | `signoff` slack |
+| hold, every corner, both modes | no negative slack | +0.027 ns worst (fast) | `signoff` slack |
 | max transition, capacitance, fanout | 1.2 ns and Liberty's limits | pass | `signoff` electrical |
-| clock slew, port skew | 150 ps, 0.5 ns | pass | `signoff` clocks |
+| clock slew, port skew | 150 ps, 0.5 ns | pass (102 ps, 0.261 ns) | `signoff` clocks |
 | antennas | none | pass | `signoff` antenna |
-| static IR drop per rail | 3% | 0.15% on each rail, fed at the chip strap crossings of the integration notes | `signoff` ir |
+| static IR drop per rail | 3% | 0.11% (VDD), 0.14% (VSS), fed at the chip strap crossings of the integration notes | `signoff` ir |
 | DRC, LVS | clean, no waiver | DRC pass (the SRAM macros are black boxes to the deck; density not checked); LVS pass | `signoff` drc, lvs |
-| RTL against the final netlist | equal | pass (39 of 37,403 points on 20,000 random cycles); `equiv` proved | `signoff` rtl, equiv |
+| RTL against the final netlist | equal | pass (42 of 37,412 points on 20,000 random cycles); `equiv` proved | `signoff` rtl, equiv |
 | die area (goal) | at most 4,810,000 um2 | 4,807,810 um2 (2,771.04 x 1,735.02 um) | `signoff` goals |
-| hold buffers | under 10% of cell area | 0.69% (713 cells, 11,295 um2 of 1,628,018 um2) | `scripts/hold_buffers.tcl` |
-| register clock skew, macro lead | at most 0.50 ns; 0.35 to 0.65 ns at slow | 0.495 ns (2.315 to 2.810 ns); lead 0.458 ns | `scripts/clock_tree.tcl` |
-| automotive ECO estimate | at most 4% of instances | 0.13%: no hold endpoint under 20 ps, 125 nets over 0.7 ns, of 98,926 instances | `scripts/eco_estimate.tcl` |
+| hold buffers | under 10% of cell area | 1.19% (1,127 cells, 18,164 um2 of 1,531,530 um2) | `scripts/hold_buffers.tcl` |
+| register clock skew, macro lead | at most 0.50 ns; 0.35 to 0.65 ns at slow | 0.464 ns (2.700 to 3.164 ns); lead 0.500 ns | `scripts/clock_tree.tcl` |
+| automotive ECO estimate | at most 4% of instances | 0.15%: no hold endpoint under 20 ps, 140 nets over 0.7 ns, of 94,229 instances | `scripts/eco_estimate.tcl` |
 | scan chains | eight, every flop, flushed | pass: chains of 43 and 1,562 to 1,563 flops | `scripts/scan_flush.sh` |
-| starting utilization, aspect | 53%, about 1.6:1 | 53.3%, 2761.4 x 1727.5 um core (1.599) | `scripts/check_floorplan.tcl` |
+| starting utilization, aspect | 53%, about 1.6:1 | 52.6%, 2761.4 x 1727.5 um core (1.599) | `scripts/check_floorplan.tcl` |
 | four-state reset | no unknown control output after reset | pass | `scripts/reset_x.sh` |
-| cells (locked plan 76,000, at most 1.5 times) | about 76,000 | pass (78,181 synthesized) | `signoff` size |
+| cells (locked plan 76,000, at most 1.5 times) | about 76,000 | pass (74,826 synthesized) | `signoff` size |
 | bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass | `signoff` bench, coverage, mutants |
 
 ### Automotive stepping
@@ -82,38 +81,43 @@ macros, ports, pins, outline and the clock tree's topology frozen.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells added, resized, moved or removed | at most 4% of synthesized cells | 0.68% of 78,181 (`eco_changed_pct`) | `signoff` goals; `eco/eco.tcl` logs: 167 added, 266 resized, none moved or removed, in two rounds |
-| hold at 60 ps, every corner, both modes | no negative slack | +0.024 ns worst (the ECO needed no delay cell) | `signoff` slack |
-| setup at slow | no negative slack | +0.162 ns worst | `signoff` slack |
+| cells added, resized, moved or removed | at most 4% of synthesized cells | 0.73% of 74,826 (`eco_changed_pct`) | `signoff` goals; `eco/eco.tcl` logs: 233 added, 235 resized, none moved or removed, in two rounds |
+| power on the workload (goal) | at most 160 mW | 132.87 mW | `signoff` power, goals |
+| hold at 60 ps, every corner, both modes | no negative slack | +0.028 ns worst | `signoff` slack |
+| setup at slow | no negative slack | +0.188 ns worst | `signoff` slack |
 | max transition | 0.7 ns | pass; no clock net changed (`frozen` passed) | `signoff` electrical |
 | frozen ports, logic, clock tree, pins, outline | unchanged | pass (5 of 5) | `signoff` frozen |
 | equivalence to the frozen netlist | proved | pass | `signoff` equiv |
-| DRC, LVS, IR drop | clean, clean, 3% | pass, pass, 0.15% on each rail | `signoff` drc, lvs, ir |
-| hold buffers, base and ECO | under 10% of cell area | 0.69% (the ECO added no delay cell) | `scripts/hold_buffers.tcl` |
+| DRC, LVS, IR drop | clean, clean, 3% | pass, pass, 0.11% (VDD) and 0.14% (VSS) | `signoff` drc, lvs, ir |
+| hold buffers, base and ECO | under 10% of cell area | 1.19% and 1.18% (the ECO added one delay cell) | `scripts/hold_buffers.tcl` |
 | scan chains | flushed | pass | `scripts/scan_flush.sh` |
 
 The stepping's release run gave SIGNOFF PASS with 32 checks passed,
-`goals` (4 of 4), `record` and `rebuilt` among them; `levels` and `faults`
-were N/A (no hardened macro, no fault listed). The base's gave SIGNOFF PASS
-with 31 passed; `frozen`, `levels` and `faults` were N/A.
+`goals` (5 of 5), `record` (19 of 19), `rebuilt`, `lock` and `frozen`
+among them; `levels` and `faults` were N/A (no hardened macro, no fault
+listed). The base's gave SIGNOFF PASS with 31 passed, `record` 18 of 18;
+`frozen`, `levels` and `faults` were N/A. Both recorded runs of `make
+signoff` gave SIGNOFF PASS (30 and 31 passed), and `scripts/signoff.sh`
+ended with 12 steps passed and none failed.
 
 ## Power recovery
 
 Sign-off power on the workload, by kind, from `scripts/power_breakdown.py`
 on each run's power table (`make power-breakdown` in a built tree). The
-attempts and their runs are in `runs/power_attempts.rst`; release 1.0's
-split in `runs/power_1_0.rst`.
+attempts and their runs are in `runs/power_attempts.rst`, and the splits
+by unit of the two releases in `runs/power_1_0.rst` and
+`runs/power_1_1.rst`.
 
-| mW | release 1.0 (2566cd5) | attempt 1 (tree only) | attempt 2 (73f658a) | attempt 3 (5cdf1b1) |
-|---|---|---|---|---|
-| clock network | 65.4 | 49.4 | 45.5 | 36.4 |
-| registers | 57.3 | 56.8 | 50.0 | 50.0 |
-| SRAM macros | 44.1 | 44.1 | 23.6 | 23.6 |
-| logic | 24.5 | 24.3 | 22.8 | 22.7 |
-| total (goal at most 160) | 191.3 | 174.6 | 141.9 | 132.7 |
-| cells synthesized | 78,181 | 78,181 | 74,826 | 74,826 |
-| standard-cell area, um2 | 1,630,456 | 1,599,391 | 1,575,857 | 1,533,237 |
-| sign-off | SIGNOFF PASS, both levels | power and clocks only: clocks failed | SIGNOFF FAIL, both levels | SIGNOFF PASS, both levels; own register skew check failed (0.545 ns) |
+| mW | release 1.0 (2566cd5) | attempt 1 (tree only) | attempt 2 (73f658a) | attempt 3 (5cdf1b1) | release 1.1 (071d498) |
+|---|---|---|---|---|---|
+| clock network | 65.4 | 49.4 | 45.5 | 36.4 | 36.4 |
+| registers | 57.3 | 56.8 | 50.0 | 50.0 | 50.0 |
+| SRAM macros | 44.1 | 44.1 | 23.6 | 23.6 | 23.6 |
+| logic | 24.5 | 24.3 | 22.8 | 22.7 | 22.7 |
+| total (goal at most 160) | 191.3 | 174.6 | 141.9 | 132.7 | 132.8 |
+| cells synthesized | 78,181 | 78,181 | 74,826 | 74,826 | 74,826 |
+| standard-cell area, um2 | 1,630,456 | 1,599,391 | 1,575,857 | 1,533,237 | 1,533,522 |
+| sign-off | SIGNOFF PASS, both levels | power and clocks only: clocks failed | SIGNOFF FAIL, both levels | SIGNOFF PASS, both levels; own register skew check failed (0.545 ns) | SIGNOFF PASS, both levels, recorded and `--release`; every own check passed |
 
 What changed, at the causes that the release 1.0 breakdown showed:
 
@@ -136,46 +140,47 @@ What changed, at the causes that the release 1.0 breakdown showed:
   tree stage (`build/fme/reports/tree_power.txt`): 42.6 mW at the
   typical corner with every gate open, against 77.5 mW for release 1.0's
   tree on its placement.
+- The repair after routing runs three rounds, each on its own
+  extraction. The third pads the early registers that the second round
+  left, which took the register skew from 0.545 ns (attempt 3) to
+  0.464 ns.
 
 ## What is closed and what is open
 
-Closed at release 1.0 (2566cd5, release run):
+Closed at release 1.1 (071d498, release run):
 
 - both levels: SIGNOFF PASS in the recorded runs of `make signoff` and in
-  the `--release` runs, with `record` (figures within 2% of
-  `runs/signoff.csv`, which came out unchanged) and `rebuilt` (the
-  committed LEF and Liberty views, equal byte for byte to the rebuilt
-  ones) compared for the first time
+  the `--release` runs, with `rebuilt` (the committed LEF and Liberty
+  views, equal byte for byte to the rebuilt ones) and `lock` passed, and
+  `record` compared in the `--release` runs
+- the power goal: 132.78 mW on the base and 132.87 mW on the
+  stepping, against at most 160 mW
 - the automotive stepping: hold at 60 ps, transition at 0.7 ns with no
-  clock net changed, 0.68% of cells changed (`eco_changed_pct`), `frozen`
-  and `equiv` passed
-- `make views` and `make eco-views` ran whole in the release clone with
-  the corrected report script: GDS, abstract LEF, Liberty at slow,
-  typical and fast, netlists, SPEF at each corner, both modes' SDC, the
-  timing reports and the IR report of each rail; excerpts in
-  `runs/handoff_fme.rst` and `runs/handoff_fme_eco.rst`, written by
-  `scripts/handoff_excerpts.py`
-- the picture of the stepping's changes (`make eco-picture`)
-- setup at slow +0.196 ns, hold at fast +0.043 ns, IR 0.15% a rail,
-  register skew 0.495 ns and macro lead 0.458 ns at slow, floorplan
-  53.3%, hold buffers 0.69%, scan flush and four-state reset on both
-  databases
+  clock net changed, 0.73% of cells changed (`eco_changed_pct`),
+  `frozen` and `equiv` passed
+- every own check on the same databases: register skew 0.464 ns and
+  macro lead 0.500 ns at slow, floorplan 52.6%, hold buffers 1.19%, ECO
+  estimate 0.15%, scan flush and four-state reset on both databases
+- `make views` and `make eco-views` in the release clone, with excerpts in
+  `runs/handoff_fme.rst` and `runs/handoff_fme_eco.rst`
 
-Open in main, after release 1.0:
+Open:
 
-- release 1.1: the release run (one `make signoff` in a fresh clone, then
-  the `--release` runs of both levels) has not been made, the recorded
-  figures in `runs/signoff.csv` and the committed LEF and Liberty views
-  are still release 1.0's, so `record` and `rebuilt` fail against main's
-  design until they are rebuilt and committed from a passing run.
-- the specification's register skew bar: attempt 3 (5cdf1b1) ends at
-  0.545 ns against at most 0.50 ns (`scripts/clock_tree.tcl` on its final
-  database), with the read registers' small gated tree 0.2 ns early
-  after one pad and the ungated tree's late leaves at 3.15 ns. Its other
-  own figures: mean insertion 2.888 ns, macro lead 0.499 ns, setup
-  +0.189 ns and hold +0.046 ns in the flow. The power goal is met in
-  every attempt after the first, and the skew is what stands between
-  main and release 1.1.
+- the mutants of the release run's recorded base run left three
+  survivors: 94 (`u_mb_buf.lane_read` stuck at 1), 95 (lane 1's
+  `round_start` stuck at 1 as the condition of its round number) and 106
+  (`u_sched.rd_index` never reset). After release 1.1, commit c539946
+  extends the gate-enable bench to the macroblock buffer's macros, which
+  catches 94 (`signoff run --only bench,mutants`: 30 of 30 and 18 of 20
+  control mutants caught). 95 and 106 were traced and change no output:
+  `round_number` is read only at a round's end, and every edge from a
+  round's start to its end carries a tag of the same round; every use of
+  `rd_index` is qualified by `rd_issue`, `streaming` or `pausing`, which
+  are reset, and each read stream loads it with 0 first. Their outputs and lane 1's round fields were equal to the
+  unmutated RTL's in every cycle of all twelve runs of the locked bench.
+  The tool does not prove them, so they stay survivors. The `--release`
+  runs count only the locked bench, so there mutants 29 and 98, which the
+  gate-enable bench catches, survive as well; the bars are met either way.
 - the lane gate is open for the whole read stream of a phase, also in a
   round in which its lane has no candidate (1,632 cycles in the workload
   run); the specification's table says so.
@@ -183,23 +188,19 @@ Open in main, after release 1.0:
   registers take no `~rst_n` term, since their registers have no reset;
   scan capture through the new gates is not checked by a test (review
   rows P6 and P7).
-- the mutants of the latest whole sign-off run (73f658a) left three
-  survivors: 94 (`u_mb_buf.lane_read` stuck at 1), 95 (lane 1's
-  `round_start` stuck at 1 as the condition of its round number) and 106
-  (`u_sched.rd_index` never reset). No test tells them apart yet. Mutant
-  98 (a lane gate that opens more often) and mutant 29 are caught by the
-  gate-enable bench.
 - at a release of over 10,000 cells sign-off leaves out the kit's extra
-  DRC rules; density is not checked by sign-off, and the SRAM macros are
-  black boxes to DRC and LVS.
+  DRC rules; the recorded runs ran them. Density is not checked by
+  sign-off, and the SRAM macros are black boxes to DRC and LVS.
 - `rtl` rests on random-cycle compare points rather than a proof; `equiv`
   and `rtl` compare with the scan enable and scan mode at 0.
 - the mouth buffers lose their fixed status at the end of the route stage
   and are fixed again in place; which command unfixes them is not known.
+- the flow's final report lists fanouts over 8 on some placement and
+  wire buffers and on two clock branch buffers that the repair after
+  routing feeds far registers from (9 each); sign-off's `electrical`
+  check passed on the same database.
 
-`signoff/pending` holds no row: the power goal rows of release 1.0 were
-removed once the goal was met at 73f658a (141.9 mW on the base, 142.0 mW
-on the stepping).
+`signoff/pending` holds no row.
 
 ## Layout of the repository
 
@@ -268,7 +269,7 @@ both routed databases (`scripts/signoff.sh`). The flow's threads are
 pinned (`NUM_CORES` 4, `ROUTE_CORES` 7 since release 1.0, which used
 12), since its results repeat only at a fixed count; `SIGNOFF_CORES` (7) sets each sign-off run's threads.
 Each run writes its figures into `runs/signoff.csv`, which is committed
-only from a run that passed. It takes about four hours on 15 cores.
+only from a run that passed. The release 1.1 run took 4 hours 43 minutes on 15 cores.
 
 The release run is `make signoff` in a fresh clone, then `signoff run
 signoff/fme.toml --release --out build/signoff/fme_release` and the same
