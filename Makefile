@@ -44,7 +44,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
-$(eval $(call stamp,place,flow/place.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/spares.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/parasitics.tcl flow/fme_func.sdc $(COMMON)))
 $(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))

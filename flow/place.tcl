@@ -15,6 +15,7 @@ if {$::env(TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options
+source $flow_dir/spares.tcl
 
 # SCAN CHAINS
 proc clock_port {net} {
@@ -211,8 +212,15 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # LEGALIZATION
+# The spares are fixed where legalization put them, so that no later step
+# moves a cell that a metal revision may use.
 detailed_placement
 optimize_mirroring
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIXED
+  }
+}
 check_placement -verbose
 
 # CHECKS

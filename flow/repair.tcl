@@ -203,6 +203,12 @@ puts "strong drivers at macro inputs: $strong_drivers"
 # of the mean, on whatever net. The aim is a register skew near 0.40 ns
 # against the 0.50 ns of the clock tree check; the fourth route ended at
 # 0.603 ns, with the latest register 0.36 ns after the mean.
+# A clock net takes a new load only while it has six at most. The antenna
+# repair after the reroute may add a diode to it, and the kit's fanout
+# limit of eight counts the diode too: in release 1.1 two branch nets that
+# had been fed up to eight loads here ended at nine.
+set clock_net_full 8
+
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -279,7 +285,7 @@ proc move_to_leaf {clock_pin target reach_cost} {
     lassign $entry candidate_root candidate_x candidate_y candidate_arrival
     set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
     if {$candidate eq $net || $candidate_root ne $root || $distance > $::move_reach ||
-        [llength [$candidate getITerms]] >= 9} {
+        [llength [$candidate getITerms]] >= $::clock_net_full} {
       continue
     }
     set cost [expr {abs($candidate_arrival - $target)}]
@@ -361,7 +367,7 @@ proc refeed_late_leaves {late branches mean} {
     set best_cost 1e18
     dict for {candidate branch} $branches {
       lassign $branch candidate_root candidate_x candidate_y candidate_arrival
-      if {$candidate eq $input_net || $candidate_root ne $root || [llength [$candidate getITerms]] >= 9 ||
+      if {$candidate eq $input_net || $candidate_root ne $root || [llength [$candidate getITerms]] >= $::clock_net_full ||
           abs($x - $candidate_x) + abs($y - $candidate_y) > $::refeed_reach ||
           $candidate_arrival > $input_arrival - 0.08} {
         continue
@@ -427,7 +433,7 @@ proc leaf_feed {clock_pin low high reach} {
       continue
     }
     set feed [[[clock_driver $candidate] findITerm A] getNet]
-    if {[llength [$feed getITerms]] >= 9} {
+    if {[llength [$feed getITerms]] >= $::clock_net_full} {
       continue
     }
     set best $feed
@@ -442,7 +448,7 @@ proc leaf_feed {clock_pin low high reach} {
   dict for {candidate entry} $leaves {
     lassign $entry candidate_root candidate_x candidate_y candidate_arrival
     if {$candidate_root ne $root || $candidate_arrival + 0.08 < $low || $candidate_arrival + 0.08 > $high ||
-        [llength [$candidate getITerms]] >= 9} {
+        [llength [$candidate getITerms]] >= $::clock_net_full} {
       continue
     }
     set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
@@ -802,7 +808,7 @@ foreach trunk [lsort [get_cells clk_macro_*_trunk]] {
   foreach feed $feeds {
     lassign $feed inst arrival
     set net [[$inst findITerm X] getNet]
-    if {abs($arrival - $target) > 0.05 || ($net ne $current && [llength [$net getITerms]] >= 9)} {
+    if {abs($arrival - $target) > 0.05 || ($net ne $current && [llength [$net getITerms]] >= $::clock_net_full)} {
       continue
     }
     lassign [$inst getLocation] x y

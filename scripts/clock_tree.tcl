@@ -103,6 +103,33 @@ proc measure {} {
   global figures
   load_design
 
+  # CLOCK NET FANOUT
+  # The kit's fanout limit of eight holds on every clock net, antenna
+  # diodes included.
+  set clock_nets 0
+  dict set figures fanout 0
+  dict set figures over_fanout {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    incr clock_nets
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    dict set figures fanout [expr {max([dict get $figures fanout], $loads)}]
+    if {$loads > 8} {
+      dict lappend figures over_fanout "[$net getName] ($loads)"
+    }
+  }
+  if {$clock_nets < 100} {
+    fail "only $clock_nets clock nets found"
+  }
+  dict set figures clock_nets $clock_nets
+
   # REGISTER CLOCK PINS
   set registers [get_cells -quiet -filter {ref_name =~ sg13g2_sdf*} *]
   if {[llength $registers] == 0} {
@@ -199,6 +226,11 @@ foreach corner {slow fast} {
   puts [format "  apb_clk registers  %5d  min %.3f  max %.3f  mean %.3f  skew %s" \
     [dict get $apb count] [dict get $apb min] [dict get $apb max] [dict get $apb mean] \
     [judged $corner "apb_clk skew" [dict get $apb skew] "" $apb_skew_limit]]
+}
+
+puts [format "clock nets %d, largest fanout %d (at most 8)" [dict get $figures clock_nets] [dict get $figures fanout]]
+if {[llength [dict get $figures over_fanout]]} {
+  lappend failures "clock nets over a fanout of 8: [join [dict get $figures over_fanout] {, }]"
 }
 
 if {[llength $failures]} {
