@@ -156,6 +156,42 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/repaired.odb $(INPUTS)/eco_final.sha
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(INPUTS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@ fme 2>&1 | tee $(ECO_DIR)/logs/gds.log
 
+# HALF-PEL-ONLY REVISION
+# Metal revision 1 of both steppings. The released sources stay as they
+# are, and the revision is a copy of them with the patches in eco/ applied.
+# Its RTL goes through the unchanged synthesis script into a folder of its
+# own, for the equivalence check of the metal change.
+HALF_ONLY_DIR := build/half_only
+HALF_ONLY_PATCHES := eco/half_only_rtl.patch $(wildcard eco/half_only_tb.patch)
+HALF_ONLY_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/* tests/*.py tests/cases/*/*))
+M1_DIR := $(BUILD_DIR)_m1
+M1_RTL_FILES := $(addprefix $(HALF_ONLY_DIR)/,$(RTL_FILES))
+
+$(eval $(call stamp,half_only,$(HALF_ONLY_SOURCES) $(HALF_ONLY_PATCHES)))
+$(eval $(call stamp,m1_synth,$(M1_RTL_FILES) flow/synth.tcl))
+
+.PHONY: half-only
+half-only: $(HALF_ONLY_DIR)/patched
+
+# A patch must apply without fuzz, so that a change to a released file
+# stops the build instead of landing somewhere else.
+$(HALF_ONLY_DIR)/patched: $(INPUTS)/half_only.sha
+	rm -rf $@ $(addprefix $(HALF_ONLY_DIR)/,rtl model tb tests)
+	mkdir -p $(HALF_ONLY_DIR)
+	cp -r rtl model tb tests $(HALF_ONLY_DIR)/
+	for patch in $(HALF_ONLY_PATCHES); do \
+	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(HALF_ONLY_DIR) < $$patch || exit 1; \
+	done
+	touch $@
+
+# The stamp reads the patched copy, so it waits for the copy.
+$(INPUTS)/m1_synth.sha: $(HALF_ONLY_DIR)/patched
+
+$(M1_DIR)/synth.v: $(INPUTS)/m1_synth.sha
+	@mkdir -p $(M1_DIR)/logs
+	BUILD_DIR=$(M1_DIR) RTL_FILES="$(M1_RTL_FILES)" yosys -c flow/synth.tcl 2>&1 | \
+	  tee $(M1_DIR)/logs/synth.log | grep -E '^(SYNTH|ERROR|Warning)'
+
 # HAND-OFF VIEWS
 # Liberty for each corner and the abstract LEF, then the netlists,
 # parasitics, constraints and GDS beside them.
@@ -241,6 +277,71 @@ $(BUILD_DIR)/reports/power_breakdown.rst: $(SIGNOFF_OUT)/fme/power/instances.tsv
                                           $(SIGNOFF_OUT)/fme/activity/activity.tcl scripts/power_breakdown.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/power_breakdown.py $(word 1,$^) $(word 2,$^) $@ --activity $(word 3,$^)
+
+# METAL REVISIONS
+# The half-pel-only change is mapped onto the spares of each stepping's
+# final database, in metal alone, in two rounds with an extraction
+# between them. The stepping's revision keeps its hold and transition
+# constraints, and its final step adds the stepping's report.
+ECO_M1_DIR := $(BUILD_DIR)_eco_m1
+METAL_CHANGE := eco/half_only.tcl
+
+$(eval $(call stamp,metal,eco/metal.tcl $(METAL_CHANGE) flow/parasitics.tcl flow/guides.tcl flow/fme_func.sdc \
+  eco/fme_eco.sdc $(COMMON)))
+
+.PHONY: metal
+metal: $(M1_DIR)/final.gds $(ECO_M1_DIR)/final.gds
+
+define metal_revision
+$(2)/routed.odb: $(1)/final.odb $(INPUTS)/metal.sha
+	@mkdir -p $(2)/logs
+	METAL_INPUT=$(1)/final.odb METAL_SPEF=$(1)/final.spef METAL_OUTPUT=$$@ METAL_CHANGE=$(METAL_CHANGE) \
+	  BUILD_DIR=$(2) $(3) $(OPENROAD) -exit eco/metal.tcl 2>&1 | tee $(2)/logs/metal_routed.log
+
+$(2)/routed.spef: $(2)/routed.odb $(INPUTS)/extract.sha
+	BUILD_DIR=$(2) $(OPENROAD) -exit flow/extract.tcl 2>&1 | tee $(2)/logs/extract.log
+
+$(2)/repaired.odb: $(2)/routed.odb $(2)/routed.spef $(INPUTS)/metal.sha
+	METAL_ROUND=repaired METAL_INPUT=$(2)/routed.odb METAL_SPEF=$(2)/routed.spef METAL_OUTPUT=$$@ \
+	  METAL_CHANGE=$(METAL_CHANGE) BUILD_DIR=$(2) $(3) $(OPENROAD) -exit eco/metal.tcl 2>&1 | \
+	  tee $(2)/logs/metal_repaired.log
+
+$(2)/final.odb: $(2)/repaired.odb $(INPUTS)/eco_final.sha
+	FINAL_INPUT=repaired BUILD_DIR=$(2) $(OPENROAD) -exit flow/final.tcl 2>&1 | tee $(2)/logs/final.log
+	$(if $(3),BUILD_DIR=$(2) $(OPENROAD) -exit eco/report.tcl 2>&1 | tee $(2)/logs/report.log)
+
+$(2)/final.gds: $(2)/final.odb $(INPUTS)/gds.sha
+	$(PYTHON_EXE) flow/gds.py $(2)/final.def $$@ fme 2>&1 | tee $(2)/logs/gds.log
+endef
+
+$(eval $(call metal_revision,$(BUILD_DIR),$(M1_DIR),))
+$(eval $(call metal_revision,$(ECO_DIR),$(ECO_M1_DIR),STEPPING_SDC=eco/fme_eco.sdc))
+
+# Hand-off views of a revision, as for its stepping.
+.PHONY: m1-views eco-m1-views
+
+define metal_views
+$(1): $(foreach corner,$(VIEW_CORNERS),$(2)/views/fme_$(corner).lib) \
+      $(foreach set,$(REPORT_SETS),$(2)/views/timing_$(set)_hold.rpt) \
+      $(2)/views/ir_VDD.rpt $(2)/views/ir_VSS.rpt
+	cp $(2)/final.v $(2)/final_pg.v $(2)/final.spef $(2)/final.gds $(2)/views/
+	cp flow/fme_func.sdc flow/fme_shift.sdc $(4) $(2)/views/
+	ls -l $(2)/views
+
+$(2)/views/fme_%.lib: $(2)/final.gds $(INPUTS)/$(3).sha
+	VIEW_CORNER=$$* BUILD_DIR=$(2) $(if $(4),STEPPING_SDC=$(4)) $(OPENROAD) -exit flow/views.tcl 2>&1 | \
+	  tee $(2)/logs/views_$$*.log
+
+$(2)/views/ir_%.rpt: $(SIGNOFF_OUT)/$(notdir $(2))/ir/%.log
+	$$(ir_report)
+
+$(2)/views/timing_%_hold.rpt: $(2)/final.gds $(INPUTS)/$(3).sha flow/reports.tcl
+	REPORT_MODE=$$(word 1,$$(subst _, ,$$*)) REPORT_CORNER=$$(word 2,$$(subst _, ,$$*)) BUILD_DIR=$(2) \
+	  $(if $(4),STEPPING_SDC=$(4)) $(OPENROAD) -exit flow/reports.tcl 2>&1 | tee $(2)/logs/reports_$$*.log
+endef
+
+$(eval $(call metal_views,m1-views,$(M1_DIR),views,))
+$(eval $(call metal_views,eco-m1-views,$(ECO_M1_DIR),eco_views,eco/fme_eco.sdc))
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the routed

@@ -149,9 +149,11 @@ Result
 ~~~~~~
 
 ``res_valid`` is high for one cycle exactly ``D`` cycles after the command
-handshake (268 with three lanes, 235 with four). Results leave in command
-order. ``res_data`` holds its value until the next result and is 0 after a
-core reset.
+handshake (268 with three lanes, 235 with four), also for a half-pel-only
+command. Results leave in command order. ``res_data`` holds its value until
+the next result and is 0 after a core reset. The fields are the same for
+every command. A half-pel-only command fills them with the vector and cost
+of the half-phase winner of each partition.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +199,13 @@ effect. Reads return 0 in bits outside the fields, and writes ignore them.
      - 0 ``ENABLE``
      - 0
      - the ports accept new strips, macroblocks and commands only while set
+   * - 0x000
+     - ``CTRL``
+     - core_clk
+     - 1 ``HALF_ONLY``
+     - 0
+     - metal revision 1 only: commands that read it set return their half-pel
+       winners; in the base it reads 0 and ignores writes
    * - 0x004
      - ``STATUS``
      - apb_clk
@@ -219,6 +228,19 @@ effect. Reads return 0 in bits outside the fields, and writes ignore them.
 An access to ``STATUS`` ends in the access phase with no wait state. An
 access to a core-side register takes about five apb_clk cycles while the
 core runs, and ends at once with ``apb_pslverr`` while ``CORE_RESET`` is set.
+
+The core performs a write inside its transfer. With no earlier core-side
+access still in its handshake, the register changes at the third core_clk
+edge after the apb_clk edge that ends the setup phase, or at the fourth when
+the request synchronizer resolves late. This is always at least two apb_clk
+cycles before ``apb_pready`` rises, because the acknowledge leaves the core
+at that same edge and must pass the APB side's synchronizer.
+
+Metal revision 1 of both steppings (``fme_m1`` and ``fme_eco_m1``) adds
+``HALF_ONLY``. Every ``CTRL`` write sets ``ENABLE`` and ``HALF_ONLY``
+together, so firmware writes 0x3 for half-pel-only refinement and 0x1 for
+full refinement while traffic runs. A command reads ``HALF_ONLY`` once, at
+the edge after its handshake, where its context is loaded.
 
 Where requests meet
 -------------------
@@ -247,6 +269,12 @@ Where requests meet
      - the running command keeps the lambda read at its acceptance, and
        commands accepted after the core has performed the write use the new
        one
+   * - a ``CTRL`` write that changes ``HALF_ONLY`` while commands run
+       (metal revision 1)
+     - each command keeps the bit it read at the edge after its handshake. A
+       write whose transfer ended before the handshake applies to that
+       command, one whose setup phase ends after the handshake applies to the
+       next command at the earliest, and one in between can apply to either
    * - a ``WIDTH`` write while a row of that channel is open
      - the open row keeps its width, and the next row of the channel uses the
        new one

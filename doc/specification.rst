@@ -257,6 +257,33 @@ Result
    * - 127:112, 143:128, 159:144, 175:160
      - ``cost8`` of partitions 0 to 3
 
+Half-pel-only commands
+----------------------
+
+Metal revision 1 of both steppings (``fme_m1`` of the consumer base and
+``fme_eco_m1`` of the automotive stepping) adds ``HALF_ONLY``, bit 1 of
+``CTRL``. A command that reads it as 1 runs its quarter rounds as any other
+command does, but no quarter candidate replaces a kept one. The result of
+every partition, the 16x16 block and the four 8x8 partitions, is then the
+vector and cost of the candidate that it kept in the half phase. Reads,
+write slots, the latency ``D`` and the command spacing ``P`` do not change.
+With ``HALF_ONLY`` at 0 the revision computes exactly what the base does,
+and in the base the bit reads 0 and ignores writes.
+
+A command reads ``HALF_ONLY`` once, at edge 1 counting from its handshake,
+where its context is loaded. It takes the value held in the cycle after the
+handshake, so a ``CTRL`` write that the core performs at edge 0 or earlier
+applies to this command, and one performed at edge 1 or later applies only
+to later commands. The compare keeps its own copy of the bit, loaded when the command's
+first half round reaches it, because the next command's context is loaded
+before the last quarter round of this one has reached the compare.
+
+Revision 1 adds three registers: ``HALF_ONLY`` itself in the configuration
+registers, the command's copy in the scheduler context and the compare's
+copy. The compare drops a quarter round by clearing the valid of its 16x16
+entries (``c1_live``) and of its 8x8 partition costs (``part_valid``).
+The reference model takes the bit with each command.
+
 Schedule
 --------
 
@@ -639,6 +666,58 @@ wire when the macro and the register are clocked together, about 1.1 ns
 after the scan flop's setup. The 0.5 ns lead adds to this, and it lowers
 the input hold that the write data and address registers must meet at the
 macros from about 1.1 ns to about 0.6 ns.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells, so that a later change of function can be
+made in the metal and via layers alone. They stand in clusters on a grid
+over the whole standard-cell area. The grid is 238.5 um wide, a fifth of
+the spine between the macro columns, and 168.8 um high, half the pitch of
+the facing macro pairs. The spine thus gets five columns of clusters, with
+a row level with every pair's register rows and every channel mouth, and
+the south band gets the same columns across its whole width. No placed
+cell is more than about 205 um of wire from a cluster, which costs under
+0.15 ns at the slow corner. A grid point whose cluster would touch a
+macro, a keep-out, a channel or a fixed cell moves by up to a quarter of
+the row pitch, or is dropped.
+
+Every cluster holds the same cells, 343 um2 in all:
+
+==========================  =====  ==========================================
+Cell                        Count  Use
+==========================  =====  ==========================================
+``sg13g2_sdfrbpq_1``        2      register, with reset and scan
+``sg13g2_mux2_1``           1      hold multiplexer of a new register
+``sg13g2_a21o_1``           1      and-or
+``sg13g2_a21oi_1``          1      and-or-invert
+``sg13g2_nand3_1``          1      three-input gate
+``sg13g2_nor3_1``           1      three-input gate
+``sg13g2_and2_1``           2      two-input gate
+``sg13g2_nand2_1``          2      two-input gate
+``sg13g2_nor2_1``           2      two-input gate
+``sg13g2_inv_2``            2      inverter
+``sg13g2_buf_2``            1      buffer
+``sg13g2_buf_8``            1      buffer for a long wire
+``sg13g2_dlygate4sd3_1``    1      hold repair
+``sg13g2_antennanp``        2      antenna diode
+``sg13g2_tielo``            5      ties the inputs, eight pins each
+==========================  =====  ==========================================
+
+The inputs are tied low and the outputs left open. A diode is tied low
+too, since a metal change can add no cell and must find its diodes here.
+The flops are scan flops on the core clock's root net, the core reset and
+the scan enable, so that the clock tree hangs them on register leaves, the
+reset tree drives them and the scan chains pass through them. A metal
+revision that uses one as a register therefore changes no clock sink, and
+the scan flush covers every spare flop in the base.
+
+The clusters are set down after global placement and legalized with the
+logic, which moves aside by a few um, and are then fixed. Every spare but
+the flops is held by dont_touch, since the tree builder stops on a held
+flop. The spares cost about 1.8% of the standard-cell area. Their flops add
+148 clock sinks to the tree, and their power goes in a row of their own in
+the power breakdown.
 
 Power grid
 ~~~~~~~~~~

@@ -6,12 +6,13 @@ import re
 from collections import Counter, defaultdict
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-KINDS = ["clock", "register", "macro", "logic", "physical"]
+KINDS = ["clock", "register", "macro", "logic", "spare", "physical"]
 KIND_TITLES = {
     "clock": "Clock network",
     "register": "Registers",
     "macro": "Macros",
     "logic": "Logic",
+    "spare": "Spare cells",
     "physical": "Physical only",
 }
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
@@ -511,9 +512,15 @@ def main():
     clock, clock_by_name, clock_by_netlist = find_clock_cells(netlist, graph)
     units, unit_of, reasons = attribute_units(netlist, graph)
 
+    # Spare cells count as their own kind, flops included, and belong to no unit.
     kind_of = []
+    spare_flops = 0
     for cell, kind in enumerate(graph.kinds):
-        kind_of.append("clock" if clock[cell] else kind)
+        if netlist.names[cell].startswith("spare_"):
+            kind_of.append("spare")
+            spare_flops += kind == "register"
+        else:
+            kind_of.append("clock" if clock[cell] else kind)
 
     count = Counter()
     watts = defaultdict(float)
@@ -529,7 +536,7 @@ def main():
         value = power[name][1] if name in power else 0.0
         count[kind] += 1
         watts[kind] += value
-        if kind == "physical":
+        if kind in ("physical", "spare"):
             continue
         unit = unit_of[cell]
         by_unit[unit, kind] += value
@@ -553,9 +560,14 @@ def main():
               f"as tree cells and {clock_by_netlist} more found in the netlist driving only clock pins "
               f"or hanging on a clock net.", ""]
 
+    if count["spare"]:
+        lines += [f"The spare cells are {count['spare']} cells, {spare_flops} of them flops on the core clock, "
+                  f"and take {mw(watts['spare'])} mW, {100 * watts['spare'] / total:.1f} % of the total. "
+                  f"The tree buffers that clock them are counted with the clock network.", ""]
+
     # By unit and kind
     order = units + ["top"]
-    shown = [kind for kind in KINDS if kind != "physical"]
+    shown = [kind for kind in KINDS if kind not in ("physical", "spare")]
     rows = []
     for unit in order:
         values = [by_unit[unit, kind] for kind in shown]
