@@ -317,6 +317,21 @@ endef
 $(eval $(call metal_revision,$(BUILD_DIR),$(M1_DIR),))
 $(eval $(call metal_revision,$(ECO_DIR),$(ECO_M1_DIR),STEPPING_SDC=eco/fme_eco.sdc))
 
+# Picture of the spares over the floorplan, the used ones marked.
+.PHONY: spare-pictures
+spare-pictures: $(M1_DIR)/reports/spares.png $(ECO_M1_DIR)/reports/spares.png
+
+define spare_picture
+$(1)/reports/instances.txt: $(1)/final.odb scripts/instance_list.tcl
+	DB=$$< LIST=$$@ $(OPENROAD) -exit scripts/instance_list.tcl 2>&1 | tee $(1)/logs/instance_list.log
+
+$(1)/reports/spares.png: $(1)/reports/instances.txt $(1)/final.odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $$< $(1)/reports/spares_used.txt $$@ $(1)/reports/spares.txt
+endef
+
+$(eval $(call spare_picture,$(M1_DIR)))
+$(eval $(call spare_picture,$(ECO_M1_DIR)))
+
 # Hand-off views of a revision, as for its stepping.
 .PHONY: m1-views eco-m1-views
 

@@ -33,8 +33,15 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 set before {}
+set sinks {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
+  foreach pin {CLK RESET_B SCE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set sinks "[$inst getName]/$pin" [[$iterm getNet] getName]
+    }
+  }
 }
 
 # ROUTING STATE
@@ -378,34 +385,38 @@ dict for {kind count} $kinds {
 } else {
 
 # HOLD
-# An endpoint of the change under the margin at either corner gets a
-# spare delay cell in front of it, the nearest free one, up to three.
-# The scan enable is freed, so that shift paths into the spare flops'
-# scan inputs are timed too.
+# The endpoints of the change are the data and scan inputs of the flops
+# that it uses, the scan inputs that those flops feed, and the register
+# pins that it moved. One under the margin at either corner gets a spare
+# delay cell in front of it, the nearest free one, up to three. The scan
+# enable is freed, so that shift paths are timed too. Clock, reset and
+# scan enable pins are never endpoints: a delay cell there would move a
+# clock sink.
 set hold_margin 0.02
 set endpoints {}
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [spare_free $inst]} {
+  if {![string match spare_*sdf* [$inst getName]] || [spare_free $inst]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set endpoints "[$inst getName]/[[$iterm getMTerm] getName]" 1
+  foreach pin {D SCD} {
+    dict set endpoints [$inst findITerm $pin] 1
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      dict set endpoints $iterm 1
     }
   }
 }
 foreach move $moves {
   lassign $move name pin
-  dict set endpoints "[[find_instance $name] getName]/$pin" 1
+  dict set endpoints [[find_instance $name] findITerm $pin] 1
 }
+puts "hold endpoints of the change: [dict size $endpoints]"
 unset_case_analysis [get_ports scan_en]
 set delays 0
-dict for {name unused} $endpoints {
+dict for {iterm unused} $endpoints {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set pin [get_pins $name]
-  if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
   for {set cells 0} {$cells < 3 && [get_property $pin slack_min] < $hold_margin} {incr cells} {
     lassign [$iterm getAvgXY] found x y
     set delay [nearest_spare dlygate4sd3_1 $x $y]
@@ -418,12 +429,56 @@ dict for {name unused} $endpoints {
     incr delays
     puts [format "  %s: %s in front, hold slack now %.3f ns" $name [$delay getName] [get_property $pin slack_min]]
   }
+  puts [format "  %s: hold slack %.3f ns, setup slack %.3f ns" $name [get_property $pin slack_min] \
+    [get_property $pin slack_max]]
   if {[get_property $pin slack_min] < $hold_margin} {
     puts [format "hold still under the margin: %s %.3f" $name [get_property $pin slack_min]]
   }
 }
 set_case_analysis 0 [get_ports scan_en]
 puts "spare delay cells used: $delays"
+
+# TRANSITION
+# A net of the change over 0.6 ns at the slow corner, under the stepping's
+# 0.7 ns, gets the nearest free sg13g2_buf_8 at the centre of its loads,
+# driving them all. Two spare gates of one change can lie a cluster apart,
+# and a weak gate such as sg13g2_nor3_1 reaches 0.6 ns on about 150 um.
+set slow_limit 0.6
+set buffered 0
+dict for {name net} $touched {
+  if {[$block findNet $name] eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_tie_* $name]} {
+    continue
+  }
+  set slowest 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$slowest <= $slow_limit} {
+    continue
+  }
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  lassign [centre $points] x y
+  set buffer [nearest_spare buf_8 $x $y]
+  take_spare $buffer
+  set driven [odb::dbNet_create $block "half_only_buffered_$buffered"]
+  rewire [$buffer findITerm A] $net
+  rewire [$buffer findITerm X] $driven
+  foreach iterm $loads {
+    rewire $iterm $driven
+  }
+  incr buffered
+  puts [format "  %s: %.3f ns, %s drives its %d loads" $name $slowest [$buffer getName] [llength $loads]]
+}
+puts "spare buffers used: $buffered"
 
 }
 
@@ -447,7 +502,9 @@ proc route_details {} {
     -droute_end_iter 64 \
     -verbose 1
 }
-route_details
+if {[dict size $touched]} {
+  route_details
+}
 if {[check_antennas]} {
   repair_antennas sg13g2_antennanp -jumper_only -iterations 3
   clear_guide_congestion
@@ -471,7 +528,9 @@ for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
     set diode [nearest_spare antennanp $x $y]
     take_spare $diode
     rewire [$diode findITerm A] $net
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr diodes
   }
   puts "spare diodes used in pass $pass: $diodes"
@@ -479,6 +538,9 @@ for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   route_details
 }
 check_antennas -report_file $reports/metal_${round}_antenna.rpt
+if {[check_antennas]} {
+  error "antenna faults left after the jumpers and three rounds of spare diodes"
+}
 
 # CELLS UNCHANGED
 set changed 0
@@ -491,6 +553,15 @@ foreach inst [$block getInsts] {
 }
 if {$changed || [llength [$block getInsts]] != [dict size $before]} {
   error "the metal revision changed $changed cells, [llength [$block getInsts]] against [dict size $before]"
+}
+
+# Every clock, reset and scan enable pin keeps its net.
+dict for {name net_name} $sinks {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getName] ne $net_name} {
+    error "$name moved from $net_name"
+  }
 }
 check_placement -verbose
 check_supplies

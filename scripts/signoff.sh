@@ -29,11 +29,13 @@ openroad_check() {
     openroad -no_init -no_splash -exit "$2" 2>&1 | tee "build/$level/reports/$(basename "$2" .tcl).txt"
 }
 
-# The base's sign-off run starts at once and the automotive stepping is
-# built beside it. The stepping's own run waits for the base's, since the
-# two runs and the ECO's routes side by side ran out of memory on 47 GB.
-# Each run records its figures in runs/signoff.csv, which is committed
-# only from a run that passes.
+# ORDER
+# One sign-off run goes at a time, beside the build of the next level: two
+# runs and an ECO's routes side by side ran out of memory on 47 GB. The
+# two steppings come first and their metal revisions after them, so that
+# a run cut short leaves the steppings judged. Each run records its
+# figures in runs/signoff.csv, which is committed only from a run that
+# passes.
 signoff_run() {
   signoff run "signoff/$1.toml" --record --out "build/signoff/$1" -j "${SIGNOFF_CORES:-7}" >"build/$1/reports/signoff.txt" 2>&1
 }
@@ -55,30 +57,55 @@ timing_views() {
     "build/$1/views/fme_fast.lib"
 }
 
+level_build() {
+  "${MAKE:-make}" --no-print-directory "build/$1/final.gds" && timing_views "$1"
+}
+
+# BASE
 step "timing views" timing_views fme
 signoff_run fme &
-base_run=$!
-eco_run=
-eco_built=0
-eco_build() {
-  "${MAKE:-make}" --no-print-directory eco && timing_views fme_eco && eco_built=1
-}
-step "automotive stepping build" eco_build
-
+run=$!
+step "automotive stepping build" level_build fme_eco
 step "scan flush" scripts/scan_flush.sh build/fme/final.odb
+step "scan capture" scripts/scan_capture.sh build/fme/final.odb
 step "four-state reset" scripts/reset_x.sh
 step "floorplan targets" openroad -no_init -no_splash -db build/fme/final.odb -exit scripts/check_floorplan.tcl
 step "clock tree" openroad_check fme scripts/clock_tree.tcl
 step "hold buffers" openroad_check fme scripts/hold_buffers.tcl
 step "automotive ECO estimate" openroad_check fme scripts/eco_estimate.tcl
-step "hold buffers, automotive stepping" openroad_check fme_eco scripts/hold_buffers.tcl
-step "scan flush, automotive stepping" scripts/scan_flush.sh build/fme_eco/final.odb
-step "signoff fme" signoff_verdict fme "$base_run"
-if ((eco_built)); then
+step "signoff fme" signoff_verdict fme "$run"
+
+# AUTOMOTIVE STEPPING
+run=
+if [[ -f build/fme_eco/views/fme_fast.lib ]]; then
   signoff_run fme_eco &
-  eco_run=$!
+  run=$!
 fi
-step "signoff fme_eco" signoff_verdict fme_eco "$eco_run"
+step "metal revision build" level_build fme_m1
+step "hold buffers, automotive stepping" openroad_check fme_eco scripts/hold_buffers.tcl
+step "clock tree, automotive stepping" openroad_check fme_eco scripts/clock_tree.tcl
+step "scan flush, automotive stepping" scripts/scan_flush.sh build/fme_eco/final.odb
+step "signoff fme_eco" signoff_verdict fme_eco "$run"
+
+# METAL REVISIONS
+run=
+if [[ -f build/fme_m1/views/fme_fast.lib ]]; then
+  signoff_run fme_m1 &
+  run=$!
+fi
+step "stepping's metal revision build" level_build fme_eco_m1
+step "clock tree, metal revision" openroad_check fme_m1 scripts/clock_tree.tcl
+step "scan flush, metal revision" scripts/scan_flush.sh build/fme_m1/final.odb
+step "signoff fme_m1" signoff_verdict fme_m1 "$run"
+
+run=
+if [[ -f build/fme_eco_m1/views/fme_fast.lib ]]; then
+  signoff_run fme_eco_m1 &
+  run=$!
+fi
+step "clock tree, stepping's metal revision" openroad_check fme_eco_m1 scripts/clock_tree.tcl
+step "scan flush, stepping's metal revision" scripts/scan_flush.sh build/fme_eco_m1/final.odb
+step "signoff fme_eco_m1" signoff_verdict fme_eco_m1 "$run"
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
