@@ -218,7 +218,7 @@ detailed_placement
 optimize_mirroring
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
   }
 }
 check_placement -verbose

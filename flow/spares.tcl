@@ -106,6 +106,7 @@ proc cluster_free {x y} {
 # the row pitch, and is dropped if that finds no free box. The cells are
 # set down in two rows and legalized with the logic.
 set clusters 0
+set held {}
 set spare_cells 0
 set spare_area 0
 set first_x [expr {$spine_west + $pitch_x / 2}]
@@ -134,7 +135,6 @@ for {set centre_y [expr {[$core yMin] + $pitch_y / 2}]} {$centre_y < [$core yMax
     set cell_x $x
     set cell_y $y
     set inputs {}
-    set held {}
     foreach {master_name count} $spare_mix {
       set master [[ord::get_db] findMaster $master_name]
       for {set copy 0} {$copy < $count} {incr copy} {
@@ -184,11 +184,14 @@ for {set centre_y [expr {[$core yMin] + $pitch_y / 2}]} {$centre_y < [$core yMax
       incr spare_cells
       set spare_area [expr {$spare_area + [$tie_master getWidth] * [$tie_master getHeight]}]
     }
-    foreach object $held {
-      $object setDoNotTouch 1
-    }
     incr clusters
   }
+}
+
+# Supplies go on before dont_touch, which would refuse them.
+global_connect
+foreach object $held {
+  $object setDoNotTouch 1
 }
 
 set logic_area 0
