@@ -174,7 +174,8 @@ $(eval $(call stamp,m1_synth,$(M1_RTL_FILES) flow/synth.tcl))
 half-only: $(HALF_ONLY_DIR)/patched
 
 # A patch must apply without fuzz, so that a change to a released file
-# stops the build instead of landing somewhere else.
+# stops the build instead of landing somewhere else. The patched model
+# then writes the copy's cases, half-only results beside the released ones.
 $(HALF_ONLY_DIR)/patched: $(INPUTS)/half_only.sha
 	rm -rf $@ $(addprefix $(HALF_ONLY_DIR)/,rtl model tb tests)
 	mkdir -p $(HALF_ONLY_DIR)
@@ -182,6 +183,7 @@ $(HALF_ONLY_DIR)/patched: $(INPUTS)/half_only.sha
 	for patch in $(HALF_ONLY_PATCHES); do \
 	  patch -p1 -s -F0 --no-backup-if-mismatch -d $(HALF_ONLY_DIR) < $$patch || exit 1; \
 	done
+	cd $(HALF_ONLY_DIR) && python3 tests/gen_cases.py >/dev/null
 	touch $@
 
 # The stamp reads the patched copy, so it waits for the copy.

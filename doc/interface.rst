@@ -309,4 +309,6 @@ Sender rules
   channel's ``WIDTH`` when the row's first strip is accepted.
 - Pad strips that lie beyond the picture edges.
 - Load ``LAMBDA`` and ``WIDTH`` before setting ``ENABLE``, and set
-  ``ENABLE`` again after every core reset.
+  ``ENABLE`` again after every core reset. In revision 1 that write also
+  sets ``HALF_ONLY`` again, which a core reset clears and an APB reset
+  alone leaves as it was.

@@ -483,8 +483,9 @@ outcome:
      - apb_clk domain
    * - ``rst_n``
      - every command, strip and macroblock in progress is dropped and gives no
-       result, ``ENABLE`` returns to 0, ``WIDTH`` to 80, ``LAMBDA`` to 0, no
-       row is open, ``res_data`` returns to 0
+       result, ``ENABLE`` returns to 0 (and ``HALF_ONLY`` in revision 1),
+       ``WIDTH`` to 80, ``LAMBDA`` to 0, no row is open, ``res_data``
+       returns to 0
      - core-side accesses end with ``apb_pslverr`` until the flag clears
    * - ``apb_presetn``
      - a configuration access that the core has already seen completes, and

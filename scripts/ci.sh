@@ -26,6 +26,18 @@ cases_unchanged() {
     test -z "$(git status --porcelain -- tests/cases)"
 }
 
+# Metal revision 1 is a patched copy of the released sources. Its cases are
+# generated there by the patched model, which must give the released files
+# again beside the half-only results.
+half_only_copy() {
+  local file
+  make half-only &&
+    (cd build/half_only && python3 tests/gen_cases.py >/dev/null) || return 1
+  for file in tests/cases/*/*.hex; do
+    cmp -s "$file" "build/half_only/$file" || { echo "$file differs in the copy"; return 1; }
+  done
+}
+
 # The picture script counts one change of each kind in the hand-written
 # lists, and stops on a list with a line it can't read.
 picture_counts() {
@@ -43,6 +55,24 @@ picture_rejects_bad_list() {
   mkdir -p "$out"
   ! "${PYTHON_EXE:-python3}" scripts/eco_picture.py tests/cases/eco_picture/bad.txt \
     tests/cases/eco_picture/eco.txt "$out/bad.png" "$out/bad.txt"
+}
+
+# The spare picture counts the used spares of a hand-written list, and
+# stops on a used spare whose master differs from the instance list.
+spare_picture_counts() {
+  local cases=tests/cases/spare_picture out=build/ci-spares
+  mkdir -p "$out"
+  "${PYTHON_EXE:-python3}" scripts/spare_picture.py "$cases/instances.txt" "$cases/used.txt" \
+    "$out/spares.png" "$out/spares.txt" &&
+    test -s "$out/spares.png" &&
+    grep -qx "used: 2" "$out/spares.txt" &&
+    grep -qx "sg13g2_nand2_1: 1 used of 2" "$out/spares.txt"
+}
+spare_picture_rejects_bad_list() {
+  local cases=tests/cases/spare_picture out=build/ci-spares
+  mkdir -p "$out"
+  ! "${PYTHON_EXE:-python3}" scripts/spare_picture.py "$cases/instances.txt" "$cases/bad_used.txt" \
+    "$out/bad.png" "$out/bad.txt"
 }
 
 # The excerpt script reads a folder of reports written here in the shape
@@ -108,12 +138,19 @@ step "model self-tests" python3 tests/test_model.py
 step "generated cases match the model" cases_unchanged
 step "signoff function" signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j "$jobs"
+step "half-only copy" half_only_copy
+step "signoff function, metal revision 1" signoff run signoff/fme_m1.toml \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-m1 -j "$jobs"
 step "automotive stepping configuration" signoff validate signoff/fme_eco.toml
+step "metal revision configuration" signoff validate signoff/fme_m1.toml
+step "stepping's metal revision configuration" signoff validate signoff/fme_eco_m1.toml
 step "four-state reset" scripts/reset_x.sh
 step "change picture counts" picture_counts
 step "change picture rejects a bad list" picture_rejects_bad_list
 step "report excerpts" excerpts_read_reports
 step "report excerpts reject a short report" excerpts_reject_short_report
+step "spare picture counts" spare_picture_counts
+step "spare picture rejects a bad list" spare_picture_rejects_bad_list
 step "power breakdown" power_breakdown_tables
 step "power breakdown rejects a bad table" power_breakdown_rejects_bad_table
 step "flow through placement" make flow-ci
