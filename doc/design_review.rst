@@ -225,7 +225,9 @@ the open cycles.
      - None needed. The registers behind these gates have no reset and
        are unknown anyway, and no output depends on them before their
        first load after reset.
-     - ``scripts/reset_x.sh``; ``core_reset``, ``core_reset_short``
+     - ``scripts/reset_x.sh``; ``core_reset``, ``core_reset_short``;
+       in scan, where the registers are loaded by shift and not by reset,
+       ``scripts/scan_capture.sh``
    * - P7
      - In scan capture, a state that the design never reaches (a write
        flag of stage 1 without its valid flag) opens a buffer gate where
@@ -235,5 +237,7 @@ the open cycles.
      - None needed, because the patterns are generated from the netlist
        and no functional state is affected. Every new gate is open during
        shift through ``scan_en``.
-     - ``scripts/scan_flush.sh`` for shift; capture is checked by no
-       test
+     - ``scripts/scan_flush.sh`` for shift; ``scripts/scan_capture.sh``
+       for capture through all 29 gates, run on the release 1.1 database
+       of each stepping with 60 patterns, two of which have a buffer gate
+       open and the interpolator's gate closed

@@ -201,6 +201,39 @@ tied to 0 and ``scan_in`` is not read, because the flow inserts and
 stitches the scan flops after synthesis. Chip-level scan simulation must
 therefore use the final netlist.
 
+The block's own scan tests run on that netlist. ``scripts/scan_flush.sh``
+shifts random data through every chain. ``scripts/scan_capture.sh`` loads
+random states by shift, drops ``scan_en`` for one rising edge of both
+clocks with ``scan_mode`` held at 1, and shifts the result out. A flop
+behind an open clock gate must have taken the value of its D pin, and a
+flop behind a closed gate must have kept its loaded value. A gate counts as
+open when its ``GATE`` pin is high before the edge, because ``SCE`` is low
+in capture and the gate's latch holds ``GATE`` from the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.1 netlists of both steppings
+   * - shift
+     - every chain flushed
+   * - capture
+     - 60 patterns, 658,920 flop captures compared, no mismatch, each of
+       the 29 gates seen open and closed
+
+With half of the bits set, the gates of the lanes and of the interpolator
+were open in all 48 patterns of a trial run, because their enables are ORs
+of many valid flags. The capture test therefore also loads patterns with
+one bit in sixteen set, and patterns with fifteen in sixteen for enables
+such as the configuration gate's.
+
+The SRAM macros have no scan bypass, so their outputs cannot be set from
+the chains. The capture test holds them at random values, which the flops
+then capture, and inverts them once before each capture edge. This changes
+the D pin of about 800 flops per pattern (48,064 over 60 patterns), and
+ATPG must treat the capture of these flops as unknown unless it models the
+macros. No gate enable changed when the macro outputs were inverted.
+
 Port budgets
 ------------
 

@@ -68,14 +68,15 @@ foreach inst [$block getInsts] {
 
 # CHAIN TRACE
 # Every scan input reached from a net, through pass cells, is a scan load.
+# Each load carries the parity of the inverters passed on the way.
 proc scan_loads {net} {
   set loads {}
-  set pending [list $net]
+  set pending [list $net 0]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net inverted]
     foreach bterm [$net getBTerms] {
       if {[string match {scan_out*} [$bterm getName]]} {
-        lappend loads [list port $bterm]
+        lappend loads [list port $bterm $inverted]
       }
     }
     foreach iterm [$net getITerms] {
@@ -84,9 +85,10 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SCD"} {
-        lappend loads [list flop $inst]
+        lappend loads [list flop $inst $inverted]
       } elseif {[passes $inst] && [output_net $inst] ne "NULL"} {
-        lappend pending [output_net $inst]
+        set inverts [string match sg13g2_inv* [[$inst getMaster] getName]]
+        lappend pending [output_net $inst] [expr {$inverted ^ $inverts}]
       }
     }
   }
@@ -96,10 +98,13 @@ proc scan_loads {net} {
 set chain_domain {0 apb_pclk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk}
 set on_chain {}
 set lengths {}
+set chain_inverted {}
+set cell_position {}
 dict for {chain expected_domain} $chain_domain {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set length 0
+  set parity 0
   set end ""
   while {$net ne "NULL"} {
     set loads [scan_loads $net]
@@ -107,7 +112,8 @@ dict for {chain expected_domain} $chain_domain {
       lappend failures "chain $chain: [llength $loads] scan loads on [$net getName] after $length flops"
       break
     }
-    lassign [lindex $loads 0] kind load
+    lassign [lindex $loads 0] kind load inverted
+    set parity [expr {$parity ^ $inverted}]
     if {$kind eq "port"} {
       set end [$load getName]
       break
@@ -118,6 +124,7 @@ dict for {chain expected_domain} $chain_domain {
       break
     }
     dict set on_chain $flop $chain
+    dict set cell_position $flop [list $chain $length $parity]
     if {[dict get $domain $flop] ne $expected_domain} {
       lappend failures "chain $chain: [$flop getName] is clocked from '[dict get $domain $flop]'"
     }
@@ -129,6 +136,7 @@ dict for {chain expected_domain} $chain_domain {
   }
   puts "chain $chain: $length scan flops, scan_in\[$chain\] to $end"
   lappend lengths $chain $length
+  dict set chain_inverted $chain $parity
 }
 
 # DOMAIN TOTALS
@@ -186,3 +194,51 @@ foreach inst [$block getInsts] {
   }
 }
 write_verilog -remove_cells $physical $out/fme.v
+
+# SCAN CELL LIST
+# Scan capture needs each flop's place on its chain, the inverter parity from
+# scan_in to its SCD pin and the clock gate in its clock path, under the
+# names written above.
+proc clock_gate {net} {
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return $inst
+    }
+    if {![passes $inst] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      return "unknown"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "unknown"
+}
+
+set file [open $out/scan_cells.txt w]
+dict for {chain length} $lengths {
+  puts $file "chain $chain $length [dict get $chain_inverted $chain]"
+}
+set gate_index {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    puts $file "gate [dict size $gate_index] [string map {\\ {}} [$inst getName]]"
+    dict set gate_index $inst [dict size $gate_index]
+  } elseif {[[$inst getMaster] isBlock]} {
+    puts $file "macro [[$inst getMaster] getName] [string map {\\ {}} [$inst getName]]"
+  }
+}
+dict for {flop place} $cell_position {
+  set gate [clock_gate [[$flop findITerm CLK] getNet]]
+  if {$gate eq "unknown"} {
+    set index "?"
+  } elseif {$gate eq ""} {
+    set index "-"
+  } else {
+    set index [dict get $gate_index $gate]
+  }
+  puts $file "flop [join $place] $index [string map {\\ {}} [$flop getName]]"
+}
+close $file

@@ -85,6 +85,7 @@ step "metal revision build" level_build fme_m1
 step "hold buffers, automotive stepping" openroad_check fme_eco scripts/hold_buffers.tcl
 step "clock tree, automotive stepping" openroad_check fme_eco scripts/clock_tree.tcl
 step "scan flush, automotive stepping" scripts/scan_flush.sh build/fme_eco/final.odb
+step "scan capture, automotive stepping" scripts/scan_capture.sh build/fme_eco/final.odb
 step "signoff fme_eco" signoff_verdict fme_eco "$run"
 
 # METAL REVISIONS
