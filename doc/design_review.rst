@@ -12,7 +12,11 @@ groups of the window store, and clock gates on the read registers, the
 filter stores and the output buffer. Bench runs are named by their
 ``+test`` argument, and the gate testbench (``fme_gate_tb``) checks each
 gate's enable against the cycles in which its registers idle and counts
-the open cycles.
+the open cycles. Rows H1 to H5 come from a reading of metal revision 1
+(the half-pel-only change, its gate-level form on the spare cells and the
+metal stage) and of the spare plan, which hunted for a command that
+straddles a write of the bit, each reset alone with the bit set, a spare
+flop's reset or scan order and a rewired net's hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +245,55 @@ the open cycles.
        for capture through all 29 gates, run on the release 1.1 database
        of each stepping with 60 patterns, two of which have a buffer gate
        open and the interpolator's gate closed
+   * - H1
+     - The released bench writes ``0xffff_fffe`` to ``CTRL`` and expects 0
+       back. On the revision the read gives ``0x2``, so the bench, the gate
+       simulations and every mutant run fail, and no run sends a command
+       with the bit set.
+     - serious
+     - The revision's bench patch checks bits 31:2 as reserved and reads
+       the bit back, and runs half-only commands in the workload,
+       ``apb_live`` (writes between commands and in mid-command) and the
+       reset runs, against half-only results of the patched model.
+     - ``signoff run signoff/fme_m1.toml --only
+       lock,design,bench,coverage,mutants`` (5 of 5 passed); the same runs
+       fail on RTL with the bit unsampled, unreset, undropped or unread
+   * - H2
+     - The metal stage's hold round took every connected input of a used
+       spare flop as an endpoint, clock and reset pins included. A tight
+       shift path launched by the flop reads as hold slack at its clock
+       pin, and a delay cell put there moves a clock sink in a metal-only
+       change and takes about 0.24 ns of hold from every path into the
+       flop.
+     - serious
+     - The endpoints are the data and scan inputs of the change's flops,
+       the scan inputs that they feed and the moved register pins. The
+       stage fails if any clock, reset or scan enable pin ends on another
+       net.
+     - ``eco/metal.tcl`` on both revisions; ``frozen`` (``clock_tree``)
+   * - H3
+     - Two spare gates of one change can lie a cluster apart, and a weak
+       ``sg13g2_nor3_1`` reaches about 0.75 ns over 200 um, over the
+       stepping's 0.7 ns, while the stage mended no transition.
+     - minor
+     - A net of the change over 0.6 ns at the slow corner gets the nearest
+       free ``sg13g2_buf_8`` spare at the centre of its loads.
+     - ``eco/metal.tcl`` second round; ``signoff`` electrical on both
+       revisions
+   * - H4
+     - Antenna faults left after the jumpers and the spare diodes were
+       only reported, and the database was written anyway.
+     - minor
+     - The stage fails on any antenna fault left.
+     - ``eco/metal.tcl``; ``signoff`` antenna
+   * - H5
+     - With the bit at 1 and a core reset alone, the three registers of the
+       revision clear, and a ``CTRL`` write in flight is not performed; an
+       APB reset alone leaves the bit set. The released documents named
+       only ``ENABLE`` in the core reset row and the sender rules.
+     - minor
+     - The specification's reset table and the interface's sender rules
+       name ``HALF_ONLY``.
+     - ``core_reset``, ``apb_reset`` and ``core_reset_short`` with
+       ``+half_only``
+
