@@ -264,13 +264,18 @@ if {[llength $short]} {
 # MAPPING
 # Each cell takes the nearest free spare of its kind to the centre of what
 # it connects to: the base's registers and pins, and the spares already
-# taken. A flop keeps its output on its scan chain.
+# taken. A cell that drives a moved register pin goes next to that
+# register instead, since it sits on the register's own path, which may be
+# tight, while its other inputs come from the change. A flop keeps its
+# output on its scan chain.
 set used {}
 set change_nets {}
 set points_of_net {}
+set moved_to {}
 foreach move $moves {
   lassign $move name pin net_name
   dict lappend points_of_net $net_name [[find_instance $name] getLocation]
+  dict lappend moved_to $net_name [[find_instance $name] getLocation]
 }
 set waiting $spare_cells
 while {[llength $waiting]} {
@@ -279,6 +284,10 @@ while {[llength $waiting]} {
     lassign $entry label kind pins
     set points {}
     foreach {pin ref} $pins {
+      if {[dict exists $moved_to $ref]} {
+        set points [dict get $moved_to $ref]
+        break
+      }
       if {[dict exists $base_points $ref]} {
         lappend points [dict get $base_points $ref]
       } elseif {[regexp {^out:(.+)$} $ref -> source] && [dict exists $used $source]} {
@@ -506,7 +515,7 @@ if {[dict size $touched]} {
   route_details
 }
 if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -jumper_only -iterations 3
+  repair_antennas sg13g2_antennanp -jumper_only -iterations 1
   clear_guide_congestion
   route_details
 }
