@@ -168,7 +168,7 @@ for {set centre_y [expr {[$core yMin] + $pitch_y / 2}]} {$centre_y < [$core yMax
     set tie_master [[ord::get_db] findMaster sg13g2_tielo]
     for {set first 0} {$first < [llength $inputs]} {incr first $tie_loads} {
       set tie [odb::dbInst_create $block $tie_master "spare_${clusters}_tie_[expr {$first / $tie_loads}]"]
-      set net [odb::dbNet_create $block "spare_${clusters}_tie_[expr {$first / $tie_loads}]"]
+      set net [odb::dbNet_create $block "spare_${clusters}_tie_[expr {$first / $tie_loads}]_net"]
       [$tie findITerm L_LO] connect $net
       foreach iterm [lrange $inputs $first [expr {$first + $tie_loads - 1}]] {
         $iterm connect $net
