@@ -17,6 +17,12 @@ the open cycles. Rows H1 to H5 come from a reading of metal revision 1
 metal stage) and of the spare plan, which hunted for a command that
 straddles a write of the bit, each reset alone with the bit set, a spare
 flop's reset or scan order and a rewired net's hold at the fast corner.
+Rows H6 to H9 come from a second, fresh reading of the same with the same
+aims, after H1 to H5 were fixed. It found no failing case in the logic of
+the change: writes of the bit one edge before, at and after a command's
+context load, writes in mid-command, each reset alone and both with a
+write in flight, and the gate-level change against the patched RTL
+(its ``CTRL`` part as built on the spares also in eight bench runs).
 
 .. list-table::
    :header-rows: 1
@@ -296,4 +302,44 @@ flop's reset or scan order and a rewired net's hold at the fast corner.
        name ``HALF_ONLY``.
      - ``core_reset``, ``apb_reset`` and ``core_reset_short`` with
        ``+half_only``
-
+   * - H6
+     - The metal stage's second round reads transitions only on the nets
+       that its own hold step touched, so with no delay cell needed it
+       reads none. The output of the ``context`` spare flop, mapped beside
+       the scheduler in the south band, runs on a ``sg13g2_sdfrbpq_1``
+       output into the compare in the spine and is never read, and on the
+       stepping's revision a net over 0.7 ns would reach sign-off.
+     - serious
+     - The second round reads every signal net on a used spare from the
+       first round's extraction, before any edit, and puts a spare
+       ``sg13g2_buf_8`` on each one over 0.6 ns, ahead of the hold step.
+       On a net of the base the buffer takes only the change's loads.
+     - ``eco/metal.tcl`` second round (the count of nets read is in its
+       log); ``signoff`` electrical on both revisions
+   * - H7
+     - The metal stage repaired hold to 0.02 ns without a setup floor, on
+       nets timed without their new wires. The repair after routing uses
+       0.05 ns for the same reason, since 0.04 ns once left a macro input
+       4 ps short at sign-off.
+     - minor
+     - A hold margin of 0.05 ns, and a delay cell is taken back if it
+       leaves setup under 0.10 ns.
+     - ``signoff`` slack on both revisions
+   * - H8
+     - ``core_reset_short`` with ``+half_only`` ends on the ``short`` case,
+       whose one command gives the same result in both modes, so it checks
+       nothing of the bit. A revision whose compare never drops a quarter
+       candidate passed it.
+     - minor
+     - With the bit, the run ends with one more core reset and the
+       ``reset_a`` case, whose first command differs between the modes,
+       and requires that difference.
+     - ``core_reset_short +half_only``, which now fails on that revision
+       (and so do ``core_reset`` and ``workload`` with ``+half_only``)
+   * - H9
+     - The scan capture test ran only on the two steppings, while the
+       change gives three chain flops a data path and puts new gates in
+       front of five register D pins, which only capture exercises.
+     - minor
+     - ``make signoff`` runs the scan capture test on both revisions too.
+     - ``scripts/scan_capture.sh`` on ``fme_m1`` and ``fme_eco_m1``

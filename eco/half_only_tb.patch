@@ -484,7 +484,7 @@
        wait_core_out_of_reset();
        apb_read_expect(ADDR_CTRL, 32'h0);
        repeat (8)
-@@ -1391,7 +1611,7 @@
+@@ -1391,10 +1611,34 @@
      step = "";
      fork
        play();
@@ -493,7 +493,34 @@
      join
      wait_results();
      check_order();
-@@ -1410,7 +1630,11 @@
++
++    // The one command of the short case gives the same result in both modes, so with the bit
++    // set a last reset is followed by a case whose results differ.
++    if (half_only) begin
++      step = "reset_a after the short resets";
++      rst_n = 1'b0;
++      repeat (4)
++        @(cb);
++      #2.1;
++      rst_n = 1'b1;
++      load_case("reset_a");
++      start_segment();
++      fork
++        play();
++        begin
++          apb_align();
++          wait_core_out_of_reset();
++          configure(1'b0, half_only);
++        end
++      join
++      wait_results();
++      expect_distinct(0, "the bit");
++      check_order();
++    end
+   endtask
+ 
+   initial begin
+@@ -1410,7 +1654,11 @@
      ref_gaps = stall;
      mb_gaps = stall;
      cmd_gaps = stall;
@@ -506,7 +533,7 @@
  
      power_up();
      case (test_name)
-@@ -1428,6 +1652,12 @@
+@@ -1428,6 +1676,12 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      note($sformatf("%0d results checked, %0d core cycles", results_taken, cycle));

@@ -393,15 +393,88 @@ dict for {kind count} $kinds {
 
 } else {
 
+# TRANSITION
+# Every signal net on a used spare, but its clock, reset, scan enable and
+# ties, is read from the first round's extraction before any edit, since
+# a net loses its wire load once a pin on it moves. One over 0.6 ns at the
+# slow corner, under the stepping's 0.7 ns, gets the nearest free
+# sg13g2_buf_8 at the centre of its loads. On a net of the base the buffer
+# takes only the change's loads, and the base's own stay on their driver.
+# Two spare gates of one change can lie a cluster apart, and a weak gate
+# such as sg13g2_nor3_1 reaches 0.6 ns on about 150 um.
+set slow_limit 0.6
+set change_nets {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *_tie_* [$inst getName]] || [spare_free $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK RESET_B SCE}
+        || [string match spare_*_tie_* [$net getName]]} {
+      continue
+    }
+    dict set change_nets [$net getName] $net
+  }
+}
+set slow_nets {}
+dict for {name net} $change_nets {
+  set slowest 0
+  set change_loads {}
+  set loads {}
+  set driven_by_change 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    set spare [expr {[string match spare_* [[$iterm getInst] getName]]}]
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {$spare} {
+        lappend change_loads $iterm
+      }
+    } elseif {$spare} {
+      set driven_by_change 1
+    }
+  }
+  if {$slowest > $slow_limit} {
+    dict set slow_nets $name [list $net $slowest [expr {$driven_by_change ? $loads : $change_loads}]]
+  }
+}
+puts "nets of the change read: [dict size $change_nets], over [format %.2f $slow_limit] ns: [dict size $slow_nets]"
+set buffered 0
+dict for {name entry} $slow_nets {
+  lassign $entry net slowest loads
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  lassign [centre $points] x y
+  set buffer [nearest_spare buf_8 $x $y]
+  take_spare $buffer
+  set driven [odb::dbNet_create $block "half_only_buffered_$buffered"]
+  rewire [$buffer findITerm A] $net
+  rewire [$buffer findITerm X] $driven
+  foreach iterm $loads {
+    rewire $iterm $driven
+  }
+  incr buffered
+  puts [format "  %s: %.3f ns, %s drives %d of its loads" $name $slowest [$buffer getName] [llength $loads]]
+}
+puts "spare buffers used: $buffered"
+
 # HOLD
 # The endpoints of the change are the data and scan inputs of the flops
 # that it uses, the scan inputs that those flops feed, and the register
 # pins that it moved. One under the margin at either corner gets a spare
-# delay cell in front of it, the nearest free one, up to three. The scan
+# delay cell in front of it, the nearest free one, up to three, as long as
+# setup keeps its floor. The margin and the floor are the repair's after
+# routing, since the new nets are timed without their wires here. The scan
 # enable is freed, so that shift paths are timed too. Clock, reset and
 # scan enable pins are never endpoints: a delay cell there would move a
 # clock sink.
-set hold_margin 0.02
+set hold_margin 0.05
+set setup_floor 0.10
 set endpoints {}
 foreach inst [$block getInsts] {
   if {![string match spare_*sdf* [$inst getName]] || [spare_free $inst]} {
@@ -429,12 +502,23 @@ dict for {iterm unused} $endpoints {
   for {set cells 0} {$cells < 3 && [get_property $pin slack_min] < $hold_margin} {incr cells} {
     lassign [$iterm getAvgXY] found x y
     set delay [nearest_spare dlygate4sd3_1 $x $y]
+    set tie [[$delay findITerm A] getNet]
     take_spare $delay
     set net [$iterm getNet]
     set delayed [odb::dbNet_create $block "half_only_hold_$delays"]
     rewire [$delay findITerm A] $net
     rewire [$delay findITerm X] $delayed
     rewire $iterm $delayed
+    if {[get_property $pin slack_max] < $setup_floor} {
+      rewire $iterm $net
+      rewire [$delay findITerm A] $tie
+      [$delay findITerm X] disconnect
+      dict unset touched [$delayed getName]
+      odb::dbNet_destroy $delayed
+      $delay setDoNotTouch 1
+      puts [format "  %s: a delay cell would leave setup slack under %.2f ns" $name $setup_floor]
+      break
+    }
     incr delays
     puts [format "  %s: %s in front, hold slack now %.3f ns" $name [$delay getName] [get_property $pin slack_min]]
   }
@@ -446,48 +530,6 @@ dict for {iterm unused} $endpoints {
 }
 set_case_analysis 0 [get_ports scan_en]
 puts "spare delay cells used: $delays"
-
-# TRANSITION
-# A net of the change over 0.6 ns at the slow corner, under the stepping's
-# 0.7 ns, gets the nearest free sg13g2_buf_8 at the centre of its loads,
-# driving them all. Two spare gates of one change can lie a cluster apart,
-# and a weak gate such as sg13g2_nor3_1 reaches 0.6 ns on about 150 um.
-set slow_limit 0.6
-set buffered 0
-dict for {name net} $touched {
-  if {[$block findNet $name] eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_tie_* $name]} {
-    continue
-  }
-  set slowest 0
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$slowest <= $slow_limit} {
-    continue
-  }
-  set points {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y]
-  }
-  lassign [centre $points] x y
-  set buffer [nearest_spare buf_8 $x $y]
-  take_spare $buffer
-  set driven [odb::dbNet_create $block "half_only_buffered_$buffered"]
-  rewire [$buffer findITerm A] $net
-  rewire [$buffer findITerm X] $driven
-  foreach iterm $loads {
-    rewire $iterm $driven
-  }
-  incr buffered
-  puts [format "  %s: %.3f ns, %s drives its %d loads" $name $slowest [$buffer getName] [llength $loads]]
-}
-puts "spare buffers used: $buffered"
 
 }
 

@@ -30,10 +30,12 @@ openroad_check() {
 }
 
 # ORDER
-# One sign-off run goes at a time, beside the build of the next level: two
-# runs and an ECO's routes side by side ran out of memory on 47 GB. The
-# two steppings come first and their metal revisions after them, so that
-# a run cut short leaves the steppings judged. Each run records its
+# At most two sign-off runs go side by side, and a level's build runs
+# beside one run at most: two runs and an ECO's routes side by side ran
+# out of memory on 47 GB. Most of a run's last hour is the deck's extra
+# rules on one core, so the next level's run starts while that ends. The
+# two steppings are judged first and their metal revisions after them, so
+# that a run cut short leaves the steppings judged. Each run records its
 # figures in runs/signoff.csv, which is committed only from a run that
 # passes.
 signoff_run() {
@@ -61,11 +63,20 @@ level_build() {
   "${MAKE:-make}" --no-print-directory "build/$1/final.gds" && timing_views "$1"
 }
 
+start_run() {
+  if [[ -f build/$1/views/fme_fast.lib ]]; then
+    signoff_run "$1" &
+    runs[$1]=$!
+  fi
+}
+
+declare -A runs
+
 # BASE
 step "timing views" timing_views fme
-signoff_run fme &
-run=$!
+start_run fme
 step "automotive stepping build" level_build fme_eco
+start_run fme_eco
 step "scan flush" scripts/scan_flush.sh build/fme/final.odb
 step "scan capture" scripts/scan_capture.sh build/fme/final.odb
 step "four-state reset" scripts/reset_x.sh
@@ -73,40 +84,28 @@ step "floorplan targets" openroad -no_init -no_splash -db build/fme/final.odb -e
 step "clock tree" openroad_check fme scripts/clock_tree.tcl
 step "hold buffers" openroad_check fme scripts/hold_buffers.tcl
 step "automotive ECO estimate" openroad_check fme scripts/eco_estimate.tcl
-step "signoff fme" signoff_verdict fme "$run"
+step "signoff fme" signoff_verdict fme "${runs[fme]:-}"
 
-# AUTOMOTIVE STEPPING
-run=
-if [[ -f build/fme_eco/views/fme_fast.lib ]]; then
-  signoff_run fme_eco &
-  run=$!
-fi
+# AUTOMOTIVE STEPPING AND METAL REVISION 1
 step "metal revision build" level_build fme_m1
+start_run fme_m1
 step "hold buffers, automotive stepping" openroad_check fme_eco scripts/hold_buffers.tcl
 step "clock tree, automotive stepping" openroad_check fme_eco scripts/clock_tree.tcl
 step "scan flush, automotive stepping" scripts/scan_flush.sh build/fme_eco/final.odb
 step "scan capture, automotive stepping" scripts/scan_capture.sh build/fme_eco/final.odb
-step "signoff fme_eco" signoff_verdict fme_eco "$run"
+step "signoff fme_eco" signoff_verdict fme_eco "${runs[fme_eco]:-}"
 
-# METAL REVISIONS
-run=
-if [[ -f build/fme_m1/views/fme_fast.lib ]]; then
-  signoff_run fme_m1 &
-  run=$!
-fi
+# STEPPING'S METAL REVISION
 step "stepping's metal revision build" level_build fme_eco_m1
+start_run fme_eco_m1
 step "clock tree, metal revision" openroad_check fme_m1 scripts/clock_tree.tcl
 step "scan flush, metal revision" scripts/scan_flush.sh build/fme_m1/final.odb
-step "signoff fme_m1" signoff_verdict fme_m1 "$run"
-
-run=
-if [[ -f build/fme_eco_m1/views/fme_fast.lib ]]; then
-  signoff_run fme_eco_m1 &
-  run=$!
-fi
+step "scan capture, metal revision" scripts/scan_capture.sh build/fme_m1/final.odb
+step "signoff fme_m1" signoff_verdict fme_m1 "${runs[fme_m1]:-}"
 step "clock tree, stepping's metal revision" openroad_check fme_eco_m1 scripts/clock_tree.tcl
 step "scan flush, stepping's metal revision" scripts/scan_flush.sh build/fme_eco_m1/final.odb
-step "signoff fme_eco_m1" signoff_verdict fme_eco_m1 "$run"
+step "scan capture, stepping's metal revision" scripts/scan_capture.sh build/fme_eco_m1/final.odb
+step "signoff fme_eco_m1" signoff_verdict fme_eco_m1 "${runs[fme_eco_m1]:-}"
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
