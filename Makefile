@@ -364,9 +364,10 @@ $(eval $(call metal_views,eco-m1-views,$(ECO_M1_DIR),eco_views,eco/fme_eco.sdc))
 # The whole sign-off run, then the project's own checks on the routed
 # design. Each runs even when an earlier one fails, and the target fails
 # if any did.
-# The automotive stepping is built inside the script, beside the base's
-# sign-off run.
-signoff: $(BUILD_DIR)/final.gds
+# The automotive stepping and the metal revisions are built inside the
+# script, beside the previous level's run. The revisions' runs read the
+# patched copy and its netlist.
+signoff: $(BUILD_DIR)/final.gds $(M1_DIR)/synth.v
 	scripts/signoff.sh
 
 clean:

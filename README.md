@@ -211,10 +211,11 @@ Open:
 | `model/` | reference model |
 | `tests/` | case generator, model self-tests, generated cases |
 | `flow/` | Yosys and OpenROAD scripts by stage, constraints by mode |
-| `eco/` | the automotive stepping's ECO script, report and constraints |
-| `scripts/` | own checks: floorplan targets, four-state reset, scan flush, clock tree, hold buffers, ECO estimate, IR feed points, CI and sign-off steps |
+| `eco/` | the automotive stepping's ECO script, report and constraints; metal revision 1: RTL and bench patches, gate-level change, metal stage |
+| `designs/` | design file of metal revision 1, naming the patched copy |
+| `scripts/` | own checks: floorplan targets, four-state reset, scan flush and capture, clock tree, hold buffers, ECO estimate, IR feed points, pictures, CI and sign-off steps |
 | `signoff/` | sign-off configuration, the locked limits, the pending list |
-| `views/` | committed LEF and Liberty views of both steppings (generated) |
+| `views/` | committed LEF and Liberty views of the four levels (generated) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
 
@@ -261,11 +262,23 @@ open share (`build/fme/reports/power_breakdown.rst`; it needs the
 sign-off run's folder in `build/signoff/fme/`), and `make cts` writes the
 tree's own power beside the tree (`build/fme/reports/tree_power.txt`).
 
+`make half-only` copies the released RTL, model, bench and cases into
+`build/half_only/` and applies the patches of metal revision 1, and
+`make build/fme_m1/synth.v` synthesizes the patched RTL with the
+unchanged script. `make metal` maps the gate-level change
+(`eco/half_only.tcl`) onto the spare cells of the base's and of the
+stepping's final databases (`eco/metal.tcl`, two rounds, each with its
+own route and extraction) into `build/fme_m1/` and `build/fme_eco_m1/`.
+`make m1-views` and `make eco-m1-views` write their views, and `make
+spare-pictures` draws the spares over the floorplan with the used ones
+marked.
+
 `make signoff` rebuilds the design from a clean checkout to GDS, builds
-the Liberty and LEF views, runs `signoff run signoff/fme.toml --record` in
-full, builds the automotive stepping and its views beside it, then runs
-`signoff run signoff/fme_eco.toml --record` in full and the own checks on
-both routed databases (`scripts/signoff.sh`). The flow's threads are
+the Liberty and LEF views, and runs `signoff run --record` in full on the
+four levels in turn: the base, the automotive stepping, and the metal
+revision of each. Each level is built beside the previous level's run,
+at most two runs go side by side, and the own checks run on every routed
+database (`scripts/signoff.sh`). The flow's threads are
 pinned (`NUM_CORES` 4, `ROUTE_CORES` 7 since release 1.0, which used
 12), since its results repeat only at a fixed count; `SIGNOFF_CORES` (7) sets each sign-off run's threads.
 Each run writes its figures into `runs/signoff.csv`, which is committed
