@@ -311,9 +311,12 @@ write in flight, and the gate-level change against the patched RTL
        stepping's revision a net over 0.7 ns would reach sign-off.
      - serious
      - The second round reads every signal net on a used spare from the
-       first round's extraction, before any edit, and puts a spare
-       ``sg13g2_buf_8`` on each one over 0.6 ns, ahead of the hold step.
-       On a net of the base the buffer takes only the change's loads.
+       first round's extraction, before any edit, and gives each one over
+       0.6 ns a chain of spare ``sg13g2_buf_8`` from its driver to its
+       loads, the first within 150 um of the driver and then one at most
+       every 500 um, ahead of the hold step. On a net of the base the
+       chain takes only the change's loads. The mapping of the base
+       database put the context flop 2.2 mm from the compare's load.
      - ``eco/metal.tcl`` second round (the count of nets read is in its
        log); ``signoff`` electrical on both revisions
    * - H7

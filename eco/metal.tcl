@@ -397,12 +397,16 @@ dict for {kind count} $kinds {
 # Every signal net on a used spare, but its clock, reset, scan enable and
 # ties, is read from the first round's extraction before any edit, since
 # a net loses its wire load once a pin on it moves. One over 0.6 ns at the
-# slow corner, under the stepping's 0.7 ns, gets the nearest free
-# sg13g2_buf_8 at the centre of its loads. On a net of the base the buffer
-# takes only the change's loads, and the base's own stay on their driver.
-# Two spare gates of one change can lie a cluster apart, and a weak gate
-# such as sg13g2_nor3_1 reaches 0.6 ns on about 150 um.
+# slow corner, under the stepping's 0.7 ns, gets a chain of free
+# sg13g2_buf_8 spares from its driver to the centre of its loads: the
+# first within 150 um of the driver, since the spare gates and flops are
+# weak, and then one at most every 500 um. The change's registers can lie
+# a whole spine apart (the command context from the scheduler to the
+# compare runs about 2 mm). On a net of the base the chain takes only the
+# change's loads, and the base's own stay on their driver.
 set slow_limit 0.6
+set first_reach [expr {150 * $dbu}]
+set reach [expr {500 * $dbu}]
 set change_nets {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [string match *_tie_* [$inst getName]] || [spare_free $inst]} {
@@ -422,6 +426,7 @@ dict for {name net} $change_nets {
   set slowest 0
   set change_loads {}
   set loads {}
+  set driver "NULL"
   set driven_by_change 0
   foreach iterm [$net getITerms] {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -432,34 +437,62 @@ dict for {name net} $change_nets {
       if {$spare} {
         lappend change_loads $iterm
       }
-    } elseif {$spare} {
-      set driven_by_change 1
+    } else {
+      set driver $iterm
+      set driven_by_change $spare
     }
   }
   if {$slowest > $slow_limit} {
-    dict set slow_nets $name [list $net $slowest [expr {$driven_by_change ? $loads : $change_loads}]]
+    if {$driver eq "NULL"} {
+      error "net $name has no driver"
+    }
+    dict set slow_nets $name [list $net $slowest $driver [expr {$driven_by_change ? $loads : $change_loads}]]
   }
 }
 puts "nets of the change read: [dict size $change_nets], over [format %.2f $slow_limit] ns: [dict size $slow_nets]"
 set buffered 0
 dict for {name entry} $slow_nets {
-  lassign $entry net slowest loads
+  lassign $entry net slowest driver loads
   set points {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     lappend points [list $x $y]
   }
-  lassign [centre $points] x y
-  set buffer [nearest_spare buf_8 $x $y]
-  take_spare $buffer
-  set driven [odb::dbNet_create $block "half_only_buffered_$buffered"]
-  rewire [$buffer findITerm A] $net
-  rewire [$buffer findITerm X] $driven
-  foreach iterm $loads {
-    rewire $iterm $driven
+  lassign [centre $points] end_x end_y
+  lassign [$driver getAvgXY] found start_x start_y
+  set distance [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set stops {}
+  if {$distance > $first_reach} {
+    set fraction [expr {double($first_reach) / $distance}]
+    set x [expr {$start_x + ($end_x - $start_x) * $fraction}]
+    set y [expr {$start_y + ($end_y - $start_y) * $fraction}]
+    lappend stops [list $x $y]
+    set legs [expr {int(ceil(($distance - $first_reach) / double($reach)))}]
+    for {set leg 1} {$leg <= $legs} {incr leg} {
+      lappend stops [list [expr {$x + ($end_x - $x) * $leg / double($legs)}] \
+        [expr {$y + ($end_y - $y) * $leg / double($legs)}]]
+    }
+  } else {
+    lappend stops [list $end_x $end_y]
   }
-  incr buffered
-  puts [format "  %s: %.3f ns, %s drives %d of its loads" $name $slowest [$buffer getName] [llength $loads]]
+  set feed $net
+  set chain {}
+  foreach stop $stops {
+    lassign $stop x y
+    set buffer [nearest_spare buf_8 [expr {round($x)}] [expr {round($y)}]]
+    take_spare $buffer
+    set driven [odb::dbNet_create $block "half_only_buffered_$buffered"]
+    incr buffered
+    rewire [$buffer findITerm A] $feed
+    rewire [$buffer findITerm X] $driven
+    set feed $driven
+    lappend chain [$buffer getName]
+  }
+  foreach iterm $loads {
+    rewire $iterm $feed
+  }
+  puts [format "  %s: %.3f ns over %.0f um, %d of its loads behind %s" $name $slowest \
+    [expr {double($distance) / $dbu}] [llength $loads] [join $chain " "]]
 }
 puts "spare buffers used: $buffered"
 
