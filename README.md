@@ -8,6 +8,15 @@ quarter-pel vectors and costs of the 16x16 block and its four 8x8 partitions
 a fixed 268 cycles later. It is built for IHP SG13G2 at 140 MHz, with three
 cost lanes, an APB3 configuration port on its own clock, and full scan.
 
+**Release 1.2 is in progress on main**: spare cells in the base, and metal
+revision 1 (half-pel-only commands, `CTRL` bit 1) made on those spares in
+metal and via layers alone, on both steppings. That gives four levels:
+`fme` (the consumer base with spares), `fme_eco` (the automotive stepping
+on it), and their metal revisions `fme_m1` and `fme_eco_m1`. The figures of
+this work come from one build of 75537af's flow on this machine
+(`runs/spares_1_2.rst`), not from a release run. The targets tables below
+are still those of release 1.1.
+
 **Release 1.1 is commit 071d498**, the power recovery. Its release run
 was one `make signoff` in a fresh clone of 8e886e8 beside the project
 folder, in one piece, then `signoff run signoff/fme.toml --release` and
@@ -26,9 +35,10 @@ against 191.3 mW at release 1.0 and a goal of at most 160 mW.
 SIGNOFF PASS in its release run, at 191.3 mW, before the power goal was
 set.
 
-Main carries release 1.1's design and flow. After 071d498 it adds the
-gate-enable bench's check of the macroblock buffer macros (c539946) and
-the run records of this release.
+After 071d498, main adds the gate-enable bench's check of the
+macroblock buffer macros (c539946), the spare cells, the scan capture
+test, the clock-net fanout limit of the repair after routing, and metal
+revision 1 with its patches, metal stage and sign-off configurations.
 
 ![routed layout of the consumer base](runs/routed.png)
 
@@ -145,6 +155,45 @@ What changed, at the causes that the release 1.0 breakdown showed:
   left, which took the register skew from 0.545 ns (attempt 3) to
   0.464 ns.
 
+## Release 1.2 work
+
+Figures from the build of 75537af's flow on this machine
+(`runs/spares_1_2.rst`).
+
+Spare cells: 74 clusters of 25 cells (two scan flops with reset, a
+multiplexer, and-or gates, two- and three-input gates, inverters,
+buffers of two sizes, a delay cell, two antenna diodes and five tie
+cells) on a grid of 238.5 by 168.8 um, 25,376 um2, 1.83% of the
+standard-cell area at global placement. Their 148 flops hang on core_clk
+leaves and sit in the scan chains. The tree's own power at the tree stage
+rose from 42.6 to 47.3 mW, and the register skew at slow was 0.455 ns
+(release 1.1: 0.464 ns). No clock net is over a fanout of 8.
+
+Metal revision 1 on the base (`fme_m1`), from `eco/metal.tcl`:
+
+| figure | value |
+|---|---|
+| spares used for the change | 17: 3 `sdfrbpq_1`, 3 `mux2_1`, 4 `and2_1`, 2 `nor3_1`, 1 each of `inv_2`, `nand3_1`, `nor2_1`, `a21o_1`, `nand2_1` |
+| spares used for repair | 2 `antennanp` (antennas), 18 `buf_8` in chains on 7 nets over 0.6 ns, no delay cell |
+| clusters within 240 um of the change | 26, holding every kind needed at least twice over |
+| nets routed again | 48 in the first round, 43 in the second |
+| cells added, moved or removed | none (the stage fails otherwise) |
+
+![spare cells of the base, used ones of metal revision 1 marked](runs/spares_m1.png)
+
+Spare clusters over the base's floorplan (`scripts/spare_picture.py` on
+`fme_m1`'s final database): free spares in blue, the 37 in use in red, on
+the base's cells in light grey and the fourteen SRAM macros in dark grey.
+The change and its repair use only clusters of the south band, where the
+configuration registers, the scheduler and the compare lie.
+
+| level | built | sign-off in this build |
+|---|---|---|
+| `fme` | yes | see below |
+| `fme_eco` | yes: 206 and 7 cells added, 248 and 12 resized in its two rounds, none moved or removed; setup +0.184 ns, hold +0.030 ns at 60 ps in its report | not run |
+| `fme_m1` | yes | see below |
+| `fme_eco_m1` | started | not run |
+
 ## What is closed and what is open
 
 Closed at release 1.1 (071d498, release run):
@@ -185,9 +234,10 @@ Open:
   round in which its lane has no candidate (1,632 cycles in the workload
   run); the specification's table says so.
 - the new gates behind the filter stores, output buffer and read
-  registers take no `~rst_n` term, since their registers have no reset;
-  scan capture through the new gates is not checked by a test (review
-  rows P6 and P7).
+  registers take no `~rst_n` term, since their registers have no reset.
+  Scan capture through all 29 gates is now tested (`scripts/scan_capture.sh`,
+  review rows P6 and P7) and passed on release 1.1's databases and on this
+  build's base; `make signoff` runs it on every level.
 - at a release of over 10,000 cells sign-off leaves out the kit's extra
   DRC rules; the recorded runs ran them. Density is not checked by
   sign-off, and the SRAM macros are black boxes to DRC and LVS.
@@ -196,9 +246,28 @@ Open:
 - the mouth buffers lose their fixed status at the end of the route stage
   and are fixed again in place; which command unfixes them is not known.
 - the flow's final report lists fanouts over 8 on some placement and
-  wire buffers and on two clock branch buffers that the repair after
-  routing feeds far registers from (9 each); sign-off's `electrical`
-  check passed on the same database.
+  wire buffers (13, 13, 10 and 9 in this build); sign-off's `electrical`
+  check passed on the same database. At release 1.1 two clock branch
+  buffers were at 9; the repair after routing now keeps every clock net
+  within 8, and `scripts/clock_tree.tcl` fails a clock net over 8.
+
+Open for release 1.2:
+
+- the release run: `make signoff` of all four levels from a fresh clone,
+  then `--release` runs of each. From this build's stage times it will
+  take about seven hours (3 h 43 min to the base's GDS, then the four
+  runs and three builds), so it is ordered with the two steppings first
+  and may be resumed from the kept build folder.
+- `fme_eco` and `fme_eco_m1` have not been signed off on this base, and
+  the DRC of `fme_m1` (with the kit's extra rules) has not been run.
+- a chain of the metal stage ends at the centre of the net's loads, so a
+  net whose loads lie far apart keeps one long last leg (the command
+  copy's output feeds a load in the south band's west and one in its
+  east). `electrical` passed on `fme_m1` at 1.2 ns; the stepping's
+  revision is held to 0.7 ns and has not been judged.
+- the spare flops are not held by dont_touch, since the tree builder stops
+  on a held flop, so the repair after routing may resize one (one
+  `sg13g2_sdfrbpq_2` in this build).
 
 `signoff/pending` holds no row.
 
