@@ -283,3 +283,30 @@ Runs
      - 0 (router); pass (sign-off drc, with and without the extra rules)
      - 1,538,114 standard cells (sign-off)
      - release_1_1.rst
+   * - base with spares, 75537af (make gds from an empty build folder)
+     - GDS; own checks PASS; sign-off of the base (see record)
+     - +0.169 (flow)
+     - 0
+     - +0.050 (flow)
+     - not read
+     - 0 (router)
+     - 1,568,790 standard cells (own hold buffer script)
+     - spares_1_2.rst
+   * - automotive stepping on the base with spares
+     - GDS; not signed off
+     - +0.184 (flow)
+     - 0
+     - +0.030 (flow, 60 ps)
+     - not read
+     - 0 (router)
+     - not read
+     - spares_1_2.rst
+   * - metal revision 1 on the base with spares
+     - GDS; sign-off without DRC (see record)
+     - +0.169 (flow)
+     - 0
+     - +0.050 (flow)
+     - not read
+     - 0 (router)
+     - unchanged cells
+     - spares_1_2.rst

@@ -129,6 +129,31 @@ loads lie far apart (the command copy's output feeds its own hold
 multiplexer in the south band and the compare's in the spine) keeps a long
 last leg behind its last buffer.
 
+Sign-off runs of this build
+---------------------------
+
+``signoff run signoff/fme_m1.toml --only`` every check but bench,
+coverage, mutants, drc and record (18:43 to 19:03) passed 26 checks.
+``goals`` failed on the two bench figures, which only the bench check
+measures. The bench, coverage and mutants of the patched copy passed in a
+run of their own on 3f3a26a (``--only lock,design,bench,coverage,mutants``,
+5 of 5). The stepping's revision was still in its first round when this
+record was written, and the stepping and its revision were not signed off.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 551 s
+   PASS  equiv        6 of 6 items passed, 305 s
+   PASS  electrical   19 of 19 items passed, 293 s
+   PASS  slack        39 of 39 items passed, 297 s
+   ERROR goals        2 of 4 items passed, 0 s
+   figures: synth_cells=75076 power_mw=139.08 setup_slack_ns=0.16884 hold_slack_ns=0.050185
+   frozen figures: cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 101
+   SIGNOFF FAIL fme_m1 (not signed off): 26 passed; failed: goals; not applicable: levels, faults; not run: bench, coverage, mutants, drc, record
+
+``scripts/clock_tree.tcl``, the scan flush and the scan capture test
+passed on the revision's database.
+
 Earlier trial build
 -------------------
 

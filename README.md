@@ -189,9 +189,9 @@ configuration registers, the scheduler and the compare lie.
 
 | level | built | sign-off in this build |
 |---|---|---|
-| `fme` | yes | see below |
+| `fme` | yes; own checks all PASS (register skew 0.455 ns, lead 0.509 ns, floorplan 52.6%, hold buffers 1.23%, ECO estimate 0.14%, scan flush and capture, four-state reset) | `signoff run signoff/fme.toml` in full: every check but `drc` passed (power 139.08 mW, setup +0.169 ns, hold +0.050 ns); see the run record for `drc` |
 | `fme_eco` | yes: 206 and 7 cells added, 248 and 12 resized in its two rounds, none moved or removed; setup +0.184 ns, hold +0.030 ns at 60 ps in its report | not run |
-| `fme_m1` | yes | see below |
+| `fme_m1` | yes; clock tree, scan flush and scan capture PASS | `--only` all but bench, coverage, mutants, `drc` and `record`: 26 passed, `frozen` among them (0 cells added, moved, removed or resized, 101 nets rerouted), `equiv` and `rtl` against the patched RTL, `electrical`, `slack` (setup +0.169 ns, hold +0.050 ns), power 139.08 mW; `goals` failed only because the bench, which gives its cycle figures, was left out. Bench, coverage and mutants passed on the patched copy in a run of their own (5 of 5) |
 | `fme_eco_m1` | started | not run |
 
 ## What is closed and what is open
