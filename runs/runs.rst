@@ -284,7 +284,7 @@ Runs
      - 1,538,114 standard cells (sign-off)
      - release_1_1.rst
    * - base with spares, 75537af (make gds from an empty build folder)
-     - GDS; own checks PASS; sign-off of the base (see record)
+     - GDS; own checks PASS; sign-off: 30 passed, record failed against release 1.1
      - +0.169 (flow)
      - 0
      - +0.050 (flow)

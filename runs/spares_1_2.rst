@@ -132,6 +132,22 @@ last leg behind its last buffer.
 Sign-off runs of this build
 ---------------------------
 
+``signoff run signoff/fme.toml`` in full, without ``--record`` (18:14 to
+19:17, beside the revision's build and run), passed 30 checks, ``drc``
+with the kit's extra rules among them (3,652 s). ``record`` failed, since
+it compares with the figures that release 1.1 recorded, which the spares
+change.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3652 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 1.5719e+06, recorded as 1.5335e+06 (within 3.07e+04)
+           fail excepted_endpoints: 5393, recorded as 5101 (within 0.02)
+           fail power_mw: 139.08, recorded as 132.78 (within 2.66)
+   SIGNOFF FAIL fme (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
 ``signoff run signoff/fme_m1.toml --only`` every check but bench,
 coverage, mutants, drc and record (18:43 to 19:03) passed 26 checks.
 ``goals`` failed on the two bench figures, which only the bench check

@@ -189,7 +189,7 @@ configuration registers, the scheduler and the compare lie.
 
 | level | built | sign-off in this build |
 |---|---|---|
-| `fme` | yes; own checks all PASS (register skew 0.455 ns, lead 0.509 ns, floorplan 52.6%, hold buffers 1.23%, ECO estimate 0.14%, scan flush and capture, four-state reset) | `signoff run signoff/fme.toml` in full: every check but `drc` passed (power 139.08 mW, setup +0.169 ns, hold +0.050 ns); see the run record for `drc` |
+| `fme` | yes; own checks all PASS (register skew 0.455 ns, lead 0.509 ns, floorplan 52.6%, hold buffers 1.23%, ECO estimate 0.14%, scan flush and capture, four-state reset) | `signoff run signoff/fme.toml` in full, without `--record`: 30 passed, `drc` with the kit's extra rules among them (power 139.08 mW, setup +0.169 ns, hold +0.050 ns). `record` failed, as it compares with release 1.1's recorded figures (cell area, excepted endpoints, power), which the spares change |
 | `fme_eco` | yes: 206 and 7 cells added, 248 and 12 resized in its two rounds, none moved or removed; setup +0.184 ns, hold +0.030 ns at 60 ps in its report | not run |
 | `fme_m1` | yes; clock tree, scan flush and scan capture PASS | `--only` all but bench, coverage, mutants, `drc` and `record`: 26 passed, `frozen` among them (0 cells added, moved, removed or resized, 101 nets rerouted), `equiv` and `rtl` against the patched RTL, `electrical`, `slack` (setup +0.169 ns, hold +0.050 ns), power 139.08 mW; `goals` failed only because the bench, which gives its cycle figures, was left out. Bench, coverage and mutants passed on the patched copy in a run of their own (5 of 5) |
 | `fme_eco_m1` | started | not run |
@@ -259,7 +259,8 @@ Open for release 1.2:
   runs and three builds), so it is ordered with the two steppings first
   and may be resumed from the kept build folder.
 - `fme_eco` and `fme_eco_m1` have not been signed off on this base, and
-  the DRC of `fme_m1` (with the kit's extra rules) has not been run.
+  the DRC of `fme_m1` has not been run. The build of `fme_eco_m1` was in
+  its first round when this work stopped.
 - a chain of the metal stage ends at the centre of the net's loads, so a
   net whose loads lie far apart keeps one long last leg (the command
   copy's output feeds a load in the south band's west and one in its
