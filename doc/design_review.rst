@@ -69,8 +69,9 @@ write in flight, and the gate-level change against the patched RTL
      - latency checked on every result; ``FIGURE latency_cycles`` in
        ``workload``
    * - R5
-     - Two commands of one channel in a row take about 370 cycles, because
-       the second one's strip follows the first one's last read.
+     - Two commands of one channel in a row take ``E + 153`` cycles, 405
+       with three lanes and 372 with four, because the second one's strip
+       follows the first one's last read.
      - serious
      - Throughput stated for channels in rotation, and the rate of
        consecutive commands of one channel stated separately.
@@ -110,7 +111,7 @@ write in flight, and the gate-level change against the patched RTL
    * - R11
      - A lambda write between a command's two phases gives it two lambdas.
      - minor
-     - Lambda read once, when the command is accepted.
+     - Lambda read once, at the edge after the command handshake.
      - ``apb_live``
    * - R12
      - QP above 51 indexes past the 52-entry table.

@@ -164,14 +164,17 @@ needs no reset synchronizer for the block.
        no result. The pin also sets the APB side's core reset flag
        directly, even for a pulse that ``apb_pclk`` never samples.
      - The APB slave, which keeps answering. ``STATUS`` stays readable,
-       and core-side accesses end at once with ``apb_pslverr``. Registers
+       and core-side accesses end with ``apb_pslverr`` with no wait state,
+       or with one when the access's setup phase ends within one apb_clk
+       period after ``rst_n`` falls. Registers
        without a reset keep their contents. The core's request
        synchronizer has no reset and follows the request through the
        reset, so an access pending at the reset is ignored until the
        request falls.
      - ``CORE_RESET`` clears through a two-flop synchronizer on
-       ``apb_pclk`` once the core has left reset, and core-side accesses
-       end with ``apb_pslverr`` until then. Firmware must load ``LAMBDA``
+       ``apb_pclk``, at the second apb_clk edge after the third core_clk
+       edge after ``rst_n`` rises, and core-side accesses end with
+       ``apb_pslverr`` until then. Firmware must load ``LAMBDA``
        and ``WIDTH`` and set ``ENABLE`` again before the ports accept
        traffic.
    * - ``apb_presetn``

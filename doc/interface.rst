@@ -198,7 +198,8 @@ effect. Reads return 0 in bits outside the fields, and writes ignore them.
      - core_clk
      - 0 ``ENABLE``
      - 0
-     - the ports accept new strips, macroblocks and commands only while set
+     - enables the ports for new strips, macroblocks and commands; the row
+       for ``ENABLE`` cleared while traffic runs gives the edges
    * - 0x000
      - ``CTRL``
      - core_clk
@@ -211,13 +212,15 @@ effect. Reads return 0 in bits outside the fields, and writes ignore them.
      - apb_clk
      - 0 ``CORE_RESET``
      - 1
-     - read only, writes are ignored; set while the core is in reset
+     - read only, writes are ignored; set by the core reset, and cleared
+       after it at the point given in the row for an access after a reset
    * - 0x010 + 4 ``ch``
      - ``WIDTH[ch]``
      - core_clk
      - 6:0
      - 80
-     - macroblocks per row of channel ``ch`` (0 is taken as 1)
+     - macroblocks per row of channel ``ch`` (0 is taken as 1 and reads
+       back as 0)
    * - 0x100 + 4 ``q``
      - ``LAMBDA[q]``
      - core_clk
@@ -228,6 +231,8 @@ effect. Reads return 0 in bits outside the fields, and writes ignore them.
 An access to ``STATUS`` ends in the access phase with no wait state. An
 access to a core-side register takes about five apb_clk cycles while the
 core runs, and ends at once with ``apb_pslverr`` while ``CORE_RESET`` is set.
+An access whose setup phase ends within one apb_clk period after ``rst_n``
+falls can take one wait state before it ends that way.
 
 The core performs a write inside its transfer. With no earlier core-side
 access still in its handshake, the register changes at the third core_clk
@@ -265,10 +270,11 @@ Where requests meet
    * - strips and commands of different channels in crossed order
      - order is not free: strips must come in the order of the commands that
        first need them, or both ports can stall for good
-   * - a ``LAMBDA`` write while a command runs
-     - the running command keeps the lambda read at its acceptance, and
-       commands accepted after the core has performed the write use the new
-       one
+   * - a ``LAMBDA`` write while commands run
+     - each command keeps the lambda it read at the edge after its
+       handshake. A write that the core performs at the handshake edge or
+       earlier applies to that command, and one performed later applies only
+       to later commands
    * - a ``CTRL`` write that changes ``HALF_ONLY`` while commands run
        (metal revision 1)
      - each command keeps the bit it read at the edge after its handshake. A
@@ -279,19 +285,25 @@ Where requests meet
      - the open row keeps its width, and the next row of the channel uses the
        new one
    * - ``ENABLE`` cleared while traffic runs
-     - strips, macroblocks and commands already started complete, and no new
-       one is accepted
+     - accepted commands give their results, and strips and macroblocks
+       already started take their remaining beats. Since the ready outputs
+       are registered, a port can still accept a first beat at the first
+       core_clk edge after the one that clears ``ENABLE``, and the reference
+       port also at the second; after that no new strip, macroblock or
+       command is accepted
    * - an APB access to a core-side register during a core reset
      - it ends with ``apb_pslverr`` and has no effect, also when the reset is
        shorter than one apb_clk period
    * - an APB access already waiting when the core reset begins
-     - it ends with ``apb_pslverr`` and never takes effect
+     - it ends with ``apb_pslverr``, and a write that the core had already
+       performed acts until the reset clears it
    * - ``apb_presetn`` asserted while the core captures a write
      - the core loads the write whole, since the held address and data are not
        reset; the APB transfer itself is dropped
    * - an access in the first cycle after either reset ends
-     - it is served normally; a core-side access during the two apb_clk
-       edges in which ``CORE_RESET`` clears ends with ``apb_pslverr``
+     - it is served normally, except that a core-side access ends with
+       ``apb_pslverr`` until ``CORE_RESET`` clears, at the second apb_clk
+       edge after the third core_clk edge after ``rst_n`` rises
    * - the first beat of a strip, macroblock or command in the first cycle
        after ``rst_n`` rises
      - not accepted, since ``ENABLE`` is 0 until firmware sets it
@@ -306,7 +318,8 @@ Sender rules
   before command ``m`` after that. Send commands and macroblocks in the same
   order.
 - Send ``W + 2`` strips and ``W`` commands for every row, ``W`` being the
-  channel's ``WIDTH`` when the row's first strip is accepted.
+  channel's ``WIDTH`` in the cycle after the row's first strip beat is
+  accepted.
 - Pad strips that lie beyond the picture edges.
 - Load ``LAMBDA`` and ``WIDTH`` before setting ``ENABLE``, and set
   ``ENABLE`` again after every core reset. In revision 1 that write also

@@ -14,8 +14,9 @@ Picture, strips and window
 --------------------------
 
 Every channel is processed in macroblock rows. A row of a channel has ``W``
-macroblocks, ``W`` being the channel's ``WIDTH`` register (1 to 127, a value
-of 0 is taken as 1), latched when the row's first strip is accepted.
+macroblocks, ``W`` being the value that the channel's ``WIDTH`` register
+holds in the cycle after the row's first strip beat is accepted (1 to 127,
+a value of 0 is taken as 1).
 
 The reference picture reaches the engine as strips. Strip ``n`` of a row
 (``n`` = 0 to ``W+1``) covers the 16 picture columns of macroblock column
@@ -196,8 +197,11 @@ Partitions are numbered in raster order: 0 top left, 1 top right, 2 bottom
 left, 3 bottom right.
 
 The vector cost uses the lambda of the command's QP, ``LAMBDA[min(QP, 51)]``
-in 8.4 fixed point, read when the command is accepted. With ``se(v)`` the
-length of the signed exp-Golomb code of ``v``:
+in 8.4 fixed point. A command reads it once, at edge 1 counting from its
+handshake, where its context is loaded, so a ``LAMBDA`` write that the core
+performs at edge 0 or earlier applies to this command, and one performed at
+edge 1 or later applies only to later commands. With ``se(v)`` the length
+of the signed exp-Golomb code of ``v``:
 
 .. code-block:: text
 
@@ -358,10 +362,13 @@ strip. A row start costs two more strips for its channel, so the mean rises
 slightly with short rows.
 
 Two commands of one channel in a row take longer, because strip ``m + 3`` of
-that channel is accepted only after command ``m`` has made its last read,
-and then 111 beats and 32 writes must pass before command ``m + 1`` can
-start, about 370 cycles after command ``m``. One channel alone needs only one
-command every 1,296 cycles.
+that channel is accepted only after command ``m`` has made its last read.
+Counting from the handshake of command ``m``, the strip's first beat is
+accepted at edge ``E + 3``, the interpolator takes its 111 beats by edge
+``E + 143``, its last row is written at edge ``E + 150``, and command
+``m + 1`` is accepted at edge ``E + 153``: 405 cycles after command ``m``
+with three lanes and 372 with four. One channel alone needs only one command
+every 1,296 cycles.
 
 Flow control
 ------------
@@ -370,8 +377,12 @@ All three input ports are valid/ready. A sender keeps valid high and the
 payload unchanged from the cycle it raises valid until the beat is accepted,
 and never waits for ready before raising valid. Every ready output is
 registered, so it answers the payload offered in the cycle before. While
-``rst_n`` is asserted or ``ENABLE`` is 0, no port accepts the first beat of a
-strip, of a macroblock or a command, and the ready outputs are low.
+``rst_n`` is asserted, no port accepts the first beat of a strip, a
+macroblock or a command, and the ready outputs are low. ``ENABLE`` at 0 has
+the same effect with two exceptions: a strip or macroblock already started
+still takes its remaining beats, and since the ready outputs are registered,
+a port can still accept a first beat at the first core_clk edge after the
+one that clears ``ENABLE``, and the reference port also at the second.
 
 Strips and commands
 ~~~~~~~~~~~~~~~~~~~
@@ -439,12 +450,16 @@ reset, so a reset of one side alone never changes what the other side loads.
 Only ``req``, ``ack`` and the state machines are reset.
 
 The APB side keeps a flag of the core's reset. It is set asynchronously by
-``rst_n`` and cleared two apb_clk edges after the core's own reset has ended.
-While it is set, an access to a core-side register ends with
-``apb_pslverr`` without waiting, and an access already waiting for ``ack``
-ends the same way and drops ``req``. After its reset the core side ignores
-``req`` until it has seen ``req`` low, so a request that was pending when the
-reset began never takes effect.
+``rst_n`` and cleared at the second apb_clk edge after the third core_clk
+edge after ``rst_n`` rises. While it is set, an access to a core-side
+register ends with ``apb_pslverr`` without waiting, and an access already
+waiting for ``ack`` ends the same way and drops ``req``. An access whose
+setup phase ends within one apb_clk period after ``rst_n`` falls can take
+one wait state, because the state machine samples the flag one apb_clk edge
+late. After its reset the core side ignores ``req`` until it has seen
+``req`` low, so a request that the core had not performed when the reset
+began never takes effect, and a write that it had performed acts until the
+reset clears the register.
 
 Clocking, reset and test
 ------------------------
